@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------
+// rf_reset_sync.sv      Two-stage reset synchronizer
+// ----------------------------------------------------------------------
+module rf_reset_sync (
+    input  logic clk,
+    input  logic reset_in_n,
+    output logic reset_out_n
+);
+
+    logic stage1_n;
+    logic stage2_n;
+
+    // Assertion goes through both stages as well as release, so that no
+    // register with a synchronous reset sees it change between edges.
+    always_ff @(posedge clk) begin
+        stage1_n <= reset_in_n;
+        stage2_n <= stage1_n;
+    end
+
+    assign reset_out_n = stage2_n;
+
+endmodule
