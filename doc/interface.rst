@@ -198,6 +198,10 @@ bits to the lanes unchanged.
 A source that is not valid dispatches as zero. Sources that name the same
 register are read once, and the row fills every slot that names it.
 
+A 256-bit row holds one 32-bit register for each of the slice's eight
+threads. Bits ``32t+31`` to ``32t`` belong to thread ``t`` (0 to 7) of the
+slice, on the writeback port and in each operand slot alike.
+
 4.2 Register mapping
 --------------------
 
@@ -238,10 +242,12 @@ is sampled at edge W0, when ``wbN_valid`` and ``rf_ready`` are both high.
    Writeback sample to SRAM write (W0 to W3)            3 cycles   5 cycles
    ==================================================== ========== =========
 
-The four slices make the same decisions in every cycle, so ``opndN_valid`` and
-``opndN_op`` are equal for the four slices in every cycle. While
-``opndN_valid`` is low, ``opndN_op`` and ``opndN_data`` hold the values of the
-last dispatch.
+The four slices make the same decisions in every cycle, so ``opndN_valid`` is
+equal for the four slices in every cycle, and ``opndN_op`` from the first
+dispatch after power-up on. While ``opndN_valid`` is low, ``opndN_op`` and
+``opndN_data`` hold the values of the last dispatch. ``opndN_valid`` is low in
+every cycle in which ``rf_ready`` was low at the edge before, so a core reset
+drops the operations in flight.
 
 6. Slice operation
 ==================
@@ -249,9 +255,9 @@ last dispatch.
 6.1 Issue queue and allocation
 ------------------------------
 
-Operations enter the slice's issue queue in order. The head of the queue is
-the oldest operation in the slice, and may be the one that arrived at the last
-edge. The queue holds 8 operations.
+Operations enter the slice's issue queue in order. The head is the oldest
+operation in the queue that has not been allocated, and may be the one that
+arrived at the last edge. The queue holds 8 operations.
 
 The collectors form a ring and are allocated and released in order. In each
 cycle the head is allocated to the next collector of the ring if that
@@ -348,7 +354,10 @@ but each such port cycle takes a bank from every slice, so the rate falls.
 
 The configuration registers are in the AXI domain. Each change reaches the
 four slices through the same number of core registers, captured first in one
-core register, so the slices change behaviour in the same cycle. Two 32-bit
+core register, so the slices change behaviour in the same cycle. A change of
+STEAL_EN, by a write or by an AXI reset, governs the arbitration of every
+slice from the fourth core edge after the ``axi_clk`` edge that changes the
+register at the latest. Two 32-bit
 counters per slice count the cycles in which ``evt_conflict`` and
 ``evt_steal`` are high. They wrap at 2^32.
 
@@ -357,8 +366,11 @@ counters per slice count the cycles in which ``evt_conflict`` and
 
 The slave has a 32-bit data bus and an 8-bit byte address. Address bits 1:0
 are ignored. It accepts the write address and the write data in either order
-and gives one response when both have arrived. It takes one write and one read
-at a time, and the next after the response has been accepted.
+or together. The register is written, and ``axi_bvalid`` rises, at the edge
+after both are held, which is called the edge at which the write completes.
+Read data is taken at the edge that accepts the read address, and
+``axi_rvalid`` rises at that edge. The slave takes one write and one read at a
+time, and the next after the response has been accepted.
 
 .. table:: Register map
 

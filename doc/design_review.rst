@@ -1,0 +1,93 @@
+============================
+Mudlark-RF design review
+============================
+
+The plan of Mudlark-RF was reviewed before any design work, from the
+requirements and the plan alone. The review worked concrete cases through the
+plan (ordinary operation, limits and mode changes, and the budgets) and kept
+only faults that a failing case shows. Findings R1 to R9 come from that
+review, and R10 to R13 from a second reading of the fixed plan. The plan was
+fixed for each finding, and the fixes are part of the Mudlark-RF interface
+specification and the Mudlark-RF block specification.
+
+1. Findings
+===========
+
+A finding is serious where the block would return wrong values, leave lock
+step, deadlock or miss a target, and moderate otherwise. The last column names
+the testbench run or the check that covers the finding. At the time of
+writing none of these runs and checks has been made, and their results are
+recorded in runs/. The findings are listed in the next table.
+
+.. table:: Review findings
+
+   ==== ================================================== ========= ================================================== ==============================
+   ID   Failing case                                       Severity  Fix, or reason for none                            Covered by
+   ==== ================================================== ========= ================================================== ==============================
+   R1   Three-source operations in three banks at one per  serious   Conflict-free is defined to include writebacks.    workload
+        cycle, each with a writeback to a random bank.               The workload run pairs each operation with a       (``operand_bits_per_cycle``,
+        Three writebacks in four fall in a bank that the             writeback to the bank that it does not read, and   goal 3,072), random
+        allocated operation reads, the read slips a cycle,           the rate with random writebacks is recorded too.
+        and four collectors give about 0.74 to 0.84
+        operation per cycle.
+   R2   An operation reading bank 0 is issued at t, and    serious   The top sends every slice the union of the banks   wb_one_port, lock-step
+        only ``wb0_`` writes bank 0 in that cycle. Slice 0           written by the four ports (``wb_reserve``), and    assertion in all runs
+        dispatches at t+8 and slices 1 to 3 at t+7, and              each slice reserves them, so the four make the
+        slice 0 stays a cycle behind.                                same grants.
+   R3   Queue of 6, slices stalled, ``issue_valid`` held   serious   Credits reset to the queue depth of 8, and         stall (credit assertion),
+        high. The ready register loaded as the count                 ``issue_ready`` is loaded from the next cycle's    core_reset (operation at the
+        reaches 1 accepts a seventh operation and the                counts.                                            first edge with ``rf_ready``
+        counter wraps. Credits cleared to zero at reset                                                                 high)
+        keep ``issue_ready`` low for ever.
+   R4   An operation with no valid source reaches the head serious   The head is allocated whenever the next collector  sources, nosteal
+        with stealing on. It needs no bank, so nothing is            is free, with or without stealing. An operation
+        stolen for it and it is never allocated. The queue           with no valid source is full when it is allocated.
+        fills and ``issue_ready`` stays low.
+   R5   An operation with two sources in one bank holds    moderate  The collector cost is taken as 3,800 cells.        conflict, cell count of the
+        its collector for five cycles, and with four                 ``NUM_COLLECTORS`` is 4 or 5, set by the first     first synthesis in runs/
+        collectors the lost dispatch cycle is not                    synthesis, and the rate of a conflicting stream is
+        recovered. A collector costs about 3,800 cells,              recorded.
+        not 3,000.
+   R6   With one clock divider inside the block and        serious   ``axi_clk`` is an input, divided from ``clk``      func timing of the top with
+        another at the AXI master, the two AXI clocks can            outside the block and aligned with alternate       the AXI budgets, core_reset
+        rise one core cycle apart, and the 1,250 ps                  ``clk`` edges at the ports. The AXI master uses    (AXI access during and after
+        budgets leave nothing for the block's own paths.             the same clock and the AXI ports are timed against the reset)
+                                                                     it.
+   R7   Both resets low from power-on. The divider inside  serious   ``axi_clk`` comes from outside (R6) and runs       four-state simulation with
+        the block is held in reset, ``axi_clk`` stops, the           through a core reset. Each reset is synchronized   both resets asserted from time
+        AXI flops never take their synchronous reset and             on its own clock.                                  zero
+        the AXI valid and ready outputs stay unknown.
+   R8   ``rst_n`` alone for 16 cycles while the lanes      serious   A registered ``rf_ready`` falls when a core reset  core_reset
+        return a writeback each cycle. The ports have no             takes effect and rises in the first cycle in which
+        ready, so every writeback in that window is lost             the issue and writeback ports accept. Writebacks
+        without a sign, and the release is uncertain by a            are taken only while it is high.
+        cycle.
+   R9   Stations balanced to the partitions only within    serious   One clock branch per slice feeds its partition     flat hold at FF over all
+        the 100 ps skew limit. Hold from a dispatch                  clock pin and its stations, with about 15 ps of    station to partition paths in
+        register to its station at FF has about 20 ps of             skew between them at FF. Partition views are       both directions, hold-buffer
+        slack at zero skew. A station clocked 50 ps late             written one corner per session without a clock     area of each level
+        needs two buffers on each of 3,332 operand bits,             driving cell, and the partition budgets carry
+        twice the top's hold-buffer budget.                          minimum delays.
+   R10  Out-of-order dispatch. A younger operation with no serious   Only the oldest allocated collector dispatches,    sources, with a directed order
+        sources dispatches while an older one waits for a            and the collectors form a ring allocated in order. test
+        delayed read. Its result is returned and written
+        before the older operation reads that register,
+        which then gets the new value.
+   R11  Resets asserted asynchronously into flops with     serious   Two-flop synchronizers in the destination domain   axi_reset, core_reset,
+        synchronous reset reach them in different cycles.            for assertion and release. The steal enable is     lock-step assertion
+        An AXI reset alone changes the steal enable, and             captured in one core register before it fans out
+        slices that see the change in different cycles               to the slices through equal numbers of registers.
+        leave lock step.
+   R12  Each port cycle of a writeback reserves its bank   serious   The lanes must return a warp's four quarters in    workload, wb_one_port
+        in every slice. When the slices' results return              the same cycle. Skewed returns stay correct and
+        with a skew of 0 to 3 cycles, a three-source                 keep lock step, at the lower rate.
+        operation costs 3 + 4 bank cycles, and the rate
+        falls to at most 4/7 operation per cycle.
+   R13  The top's IR-drop check had no power figure for    moderate  The sign-off command takes a hardened block's      top-level ir check (not run
+        the partitions' logic, so the top's grid would be            power from the block's own sign-off run (cells,    yet)
+        loaded with the SRAMs alone.                                 clock and its eight SRAMs at 2.5 mW each) unless a
+                                                                     macro power entry overrides it. The top's
+                                                                     configuration must set no such entry for
+                                                                     ``rf_slice``, so that its grid carries the whole
+                                                                     partition.
+   ==== ================================================== ========= ================================================== ==============================

@@ -1,0 +1,658 @@
+==================================
+Mudlark-RF block specification
+==================================
+
+Mudlark-RF is the register file and operand collector block of one quarter of
+a streaming multiprocessor, built in ASAP7 for an 800 MHz core clock. The top
+level ``mudlark_rf`` holds four hardened copies of the partition ``rf_slice``
+(``u_slice0`` to ``u_slice3``) and a spine of its own logic between them. Each
+slice serves eight lanes, holds 16 KB in eight ``fakeram7_64x256`` SRAMs and
+dispatches up to one operation with three 256-bit operands per cycle. The
+ports, registers, latencies and outcomes are defined in the Mudlark-RF
+interface specification. Figures marked as estimates rest on cell counts taken
+before synthesis or on the SRAM's typical-only timing and power model.
+
+1. Slice microarchitecture
+==========================
+
+1.1 Datapath
+------------
+
+A slice contains four banks, an issue queue of 8 operations,
+``NUM_COLLECTORS`` operand collectors of three 256-bit slots, a bank arbiter
+and one dispatch port. Each bank is two SRAMs behind a bank mux, with a grant
+register (address, chip enable and write enable of both SRAMs) and a 256-bit
+bank read register. The register mapping is given in the Mudlark-RF interface
+specification, section 4.2.
+
+The crossbar is four 256-bit bank buses, each reaching all slots of all
+collectors, so a collector can take up to three rows in one cycle, one from
+each bank. The dispatch register takes the operation word and the three slots
+of the oldest collector, with zero in each slot whose source is not valid.
+
+1.2 Arbitration and dispatch order
+----------------------------------
+
+The arbiter serves one access per bank per cycle, first to the writeback, then
+to the oldest requesting collector, and last, with stealing on, to the head of
+the queue in its allocation cycle. Arbitration and allocation are one cycle of
+logic between the slice issue register and the grant registers, and this is
+the slice's critical path.
+
+The collectors form a ring, allocated and released in order, and only the
+oldest allocated collector may dispatch. In-order dispatch is needed for
+correct values, not only for the lanes. If a younger operation could dispatch
+first, one with no sources could leave ahead of an older operation whose read
+was delayed by a conflict. Where the younger operation writes a register that
+the older one has still to read, its result could be returned and written
+before that read. With in-order dispatch the result of a younger operation can
+return only after all older operations have dispatched, and therefore after
+their reads.
+
+1.3 Collector count
+-------------------
+
+With stealing on, a conflict-free operation is allocated and granted its reads
+in the cycle ending at E2, its rows reach the slots at E5, and its collector
+is reallocated in the cycle in which it dispatches. The collector therefore
+holds the operation at the four edges E2 to E5. With stealing off the reads
+start one cycle later and the collector is held for five. The sustained rate
+is the number of collectors divided by the occupancy, as the next table shows.
+
+.. table:: Operations per cycle against collector count
+
+   =========== ================ =================
+   Collectors  Stealing on      Stealing off
+   =========== ================ =================
+   3           0.75             0.60
+   4           1.00             0.80
+   5           1.00             1.00
+   =========== ================ =================
+
+One operation per cycle gives 3 x 256 = 768 operand bits per slice and 3,072
+for the block. Four collectors are the fewest that reach this rate, and only
+with stealing on. With four there is no spare occupancy, so each bank conflict
+costs a dispatch cycle that is not recovered, while five recover part of it.
+``NUM_COLLECTORS`` is set to 4 or 5 by the first synthesized netlist with scan
+flops, whichever brings the slice nearer 27,000 cells (section 9). The rate of
+a conflicting stream at the chosen value is recorded in runs/.
+
+1.4 Issue queue depth
+---------------------
+
+The top keeps one credit counter per slice, reset to the queue depth. The
+next table follows one credit around the loop, from the edge E0 at which the
+operation is accepted.
+
+.. table:: Credit loop
+
+   ====== ==============================================================
+   Edge   Event
+   ====== ==============================================================
+   E0     Operation accepted, credit counter decremented
+   E1     Operation in the slice issue register, at the head of the queue
+   E2     Collector allocated, ``issue_credit`` register set
+   E3     Credit return register in the spine set
+   E4     ``issue_ready`` loaded from the count with the credit returned
+   E5     First edge at which the returned credit can accept an operation
+   ====== ==============================================================
+
+The loop is 5 cycles, so at one operation per cycle at most five operations
+per slice lie between accept and credit return. The queue holds 8, which
+covers the loop with 3 entries to spare. The spare entries hold operations
+that wait while conflicts or writebacks keep the collectors busy, and they
+also cover one more spine station on the issue path and one on the credit
+path (a loop of 7) without loss of rate. Because the counters start at the
+depth and ``issue_ready`` is loaded from the next cycle's counts, the queue
+cannot overflow whatever the slices do.
+
+1.5 Writeback path
+------------------
+
+A writeback sampled at W0 is in the slice writeback register at W1, wins its
+bank in the next arbitration cycle, loads the bank write register at W2 and is
+written at W3. It never waits, which is why the writeback ports need no
+ready.
+
+Only one writeback reaches a slice per cycle, so one 256-bit writeback data
+register drives the ``wd_in`` pins of all eight SRAMs. Each bit has a fanout
+of 8, which is 2,048 SRAM pin loads in all. A bit runs about 140 um along each
+SRAM column and 50 um across the logic column, about 330 um of route, and
+carries about 110 fF with its eight 5 fF pins (estimate). The path has a full
+cycle and the SRAM's setup time is 50 ps in its typical view, so a single copy
+of the register, buffered by the placer, is enough and no duplicate is
+planned. The register is clock-gated and loads only in cycles with a
+writeback.
+
+2. Top spine
+============
+
+The spine is the top level's area between the two partition columns. It
+contains the following logic:
+
+* The issue input register (E0) and ``issue_ready`` at the north edge, and the
+  broadcast of the operation to the four slices' issue pins near the middle of
+  the spine.
+* The four credit counters.
+* One operand station (E7) and one writeback station (W0) per slice at the
+  slice's lane edge, which is the north edge for slices 0 and 1 and the south
+  edge for slices 2 and 3.
+* The ``wb_reserve`` logic, which takes the bank of each valid writeback in
+  the four writeback stations and sends their union to all four slices.
+* The AXI4-Lite slave and the configuration registers (AXI domain), the eight
+  event counters (core domain), the reset synchronizers and ``rf_ready``.
+
+The slices have the same number of registers on their issue, operand and
+writeback paths, so the latency (7 cycles against a limit of 11) is equal for
+the four slices and they stay in step. The four spare cycles pay for one more
+station on a path that cannot close in one hop. Such a station is added to all
+four slices alike, and to the writeback path only together with the issue
+path. The ordering outcome for a writeback and a read of one register
+(Mudlark-RF interface specification, section 9) holds only while a writeback
+reaches the arbiter no later than an operation issued in the same cycle.
+
+``CONTROL.STEAL_EN`` is captured from the AXI domain in one core register,
+which drives one register per slice in the spine and then the slice's
+``cfg_steal_en`` input register. A change, including one made by an AXI reset,
+therefore reaches the four slices in the same cycle whatever the lengths of
+the four paths.
+
+3. Clocking
+===========
+
+3.1 Clocks
+----------
+
+``clk`` (``core_clk``, 1.25 ns) and ``axi_clk`` (2.5 ns) are synchronous and
+aligned at the ports (Mudlark-RF interface specification, section 1.1). Paths
+between them are timed as synchronous paths, and the block has no
+asynchronous clock crossing. In scan shift mode the clocks run at 10 ns and
+20 ns.
+
+3.2 Clock tree plan
+-------------------
+
+The partitions' trees are deep because they sit behind the clock gates and
+the SRAM clock pins, while the spine's stations would need only a shallow
+tree. The top's core tree is therefore a trunk from the clock pin at the north
+edge down the middle of the spine, with one branch per slice. Each branch
+feeds the slice's partition clock pin and the slice's stations, including
+the registers that drive its ``cfg_steal_en`` and ``rst_n``. The stations'
+part of the branch is built to the partition's clock-pin insertion delay, read
+from the partition's timing view. A fifth branch feeds the issue register, the
+credit counters, the event counters and the reset logic. Their paths to the
+partitions run over 100 um or more of spine, so hold on them is not at risk.
+
+The AXI tree is built to the insertion delay of the fifth core branch. The
+configuration, status and counter paths between the two domains then see only
+the skew between two branches. The next table gives the clock targets.
+
+.. table:: Clock targets
+
+   ========================================================= ========= ===========================
+   Quantity                                                  Limit     Estimate at SS
+   ========================================================= ========= ===========================
+   Core insertion delay                                      600 ps    about 450 ps (300 ps in the
+                                                                       partition, 150 ps trunk)
+   AXI insertion delay                                       715 ps    about 450 ps
+   Skew over all core-domain flops and SRAM clock pins of    100 ps
+   the assembled design
+   Skew between a station and the partition port register    15 ps
+   it talks to, at FF
+   ========================================================= ========= ===========================
+
+The skew figures are measured over the assembled design by the project's
+flat clock script, because the sign-off command counts only a level's own
+registers.
+
+3.3 Hold between stations and partition ports
+---------------------------------------------
+
+The tightest hold paths run between a partition port register and its station
+in the spine, which are joined by a short wire. The next table estimates the
+output direction at FF with 5% OCV, where the clock path common to both ends
+stops at the slice's branch.
+
+.. table:: Hold slack, partition port register to station, FF (estimate)
+
+   ================================================================ ==========
+   Term                                                             ps
+   ================================================================ ==========
+   Port register clock to output (SDFHx1, 2.9 fF), 5% early         +45
+   Wire to the station                                              +2
+   Station hold time (negative at FF)                               +4
+   Hold uncertainty                                                 -10
+   OCV below the branch, 5% of about 200 ps on each side            -20
+   Slack at zero skew                                               21
+   ================================================================ ==========
+
+The 100 ps skew limit is far too wide for these paths, so the station to port
+register skew is held to 15 ps, leaving about 6 ps of slack. A station clocked
+50 ps late would need about two hold buffers on each of the 3,332 operand
+bits, about 486 um², which is twice the top's hold-buffer budget of 10% of its
+cell area. If the two clock paths shared only the root, the OCV term would
+grow to about 30 ps. The input direction (station to partition input
+register) has the same terms and is covered by the partition's minimum input
+delay (section 8.2), so that any hold buffers it needs are placed inside the
+partition, in the one netlist that serves all four copies.
+
+The partition's timing views are written from the routed partition, one
+corner per session, from an SDC that sets no driving cell on the clock port.
+A driving cell on the clock adds its delay (about 25 ps) to each arc of the
+view, and a session with several corners loaded gives all views the slow
+clock-to-output.
+
+4. Resets
+=========
+
+Each reset enters through a synchronizer wrapper of two flops in its
+destination domain, which passes assertion as well as release through both
+stages. The scan flops have no asynchronous reset, so the resets are
+synchronous, and a reset asserted straight into them would reach different
+flops in different cycles.
+
+``rst_n`` is synchronized on ``clk`` and drives the top's core registers and
+one reset register per slice in the spine. These four registers load in the
+same cycle and feed each partition's ``rst_n`` input register, so the four
+slices enter and leave reset together. ``axi_rst_n`` is synchronized on
+``axi_clk`` and drives the AXI slave and the configuration registers.
+
+A core reset alone clears the slices, the credits and the counters and drops
+``rf_ready``, while ``axi_clk`` and the AXI slave keep running. An AXI reset
+alone returns ``CONTROL`` to its reset value, which reaches the slices
+through the single capture register of section 2, and the core keeps running.
+The edges at which each reset takes effect are given in the Mudlark-RF
+interface specification, section 1.2.
+
+Datapath registers (collector slots, bank read registers, the writeback data
+register and the data of the dispatch register and the stations) have no
+reset, because their contents are used only under valid bits that are
+cleared.
+
+5. Scan and clock gating
+========================
+
+Full scan uses the kit's ``SDFH`` flip-flops. Chains are split by owner and
+clock domain as the next table shows, with at most 1,000 flops per chain.
+
+.. table:: Scan chains
+
+   ====================== ======== ============ ====================== ===============
+   Owner                  Chains   Chain index  Registers (estimate)   Flops per chain
+   ====================== ======== ============ ====================== ===============
+   ``rf_slice`` copy N    8        8N to 8N+7   6,500                  about 813
+   Top, core domain       5        32 to 36     4,770                  about 954
+   Top, AXI domain        1        37           100                    about 100
+   ====================== ======== ============ ====================== ===============
+
+A slice needs at least 7 chains, and 8 leave room for 8,000 registers. The
+top's five core chains have little margin and must be checked against the
+first synthesis. Chain 37 shifts on ``axi_clk``, so no chain crosses clock
+domains. The reset synchronizers are not on any chain, and no chain ends on a
+synchronizer's first stage. Chains are stitched after placement.
+
+Clock gates are the kit's ICG cell behind a wrapper, with ``scan_en`` on the
+test enable so that gated registers shift in scan mode. The gates of a slice
+are listed in the next table.
+
+.. table:: Clock gates per slice
+
+   ========================== ============================ ======================================
+   Gated registers            Gates                        Enabled in a cycle with
+   ========================== ============================ ======================================
+   Collector slot             3 x ``NUM_COLLECTORS``       a row granted to the slot
+   Bank read register         4                            a read granted to the bank
+   Writeback data register    1                            a writeback in the slice register
+   SRAM clock pin             8                            an access to that SRAM
+   ========================== ============================ ======================================
+
+The SRAM clock pins are reached through their gates, so each gate's delay is
+part of the skew measured at those pins.
+
+6. Floorplan
+============
+
+6.1 Partition outline
+---------------------
+
+The partition outline follows from 50% utilization, counted as standard
+cells and SRAMs over the core area. The next table gives the area, in which
+the two lines for standard cells are placeholders.
+
+.. table:: Partition area
+
+   ============================================= ======== ============= ============
+   Item                                          Count    Unit area     Area
+   ============================================= ======== ============= ============
+   ``fakeram7_64x256``, 33.25 x 46.8 um          8        1,556 um²     12,449 um²
+   Registers, ``SDFHx1`` (estimate)              6,500    0.3645 um²    2,369 um²
+   Other cells (estimate)                        20,500   about 0.1 um² 2,050 um²
+   Total                                                                16,868 um²
+   ============================================= ======== ============= ============
+
+**Placeholder.** The standard-cell area of 4,419 um² is an estimate. The cell
+area of the first synthesized netlist, with every flop counted at the size of
+its scan flop, replaces it, and the floorplan script derives the outline again
+from that figure in the same way.
+
+At 50% the core is 33,736 um². A 1:2 rectangle of that area is 129.9 um wide.
+Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 129.924 x
+259.74 um (2,406 sites by 962 rows), 33,746 um² at 50.0%. A margin of 1.08 um
+on each side gives the partition outline of 132.084 x 261.9 um. The long edge
+faces the spine and carries all pins.
+
+6.2 Partition placement
+-----------------------
+
+The SRAMs stand in two columns of four. An SRAM has its pins on its west edge
+in R0 and obstructs M1 to M4, so M5 and M6 pass over it. In ``u_slice0`` the
+outer column lies flush with the west edge of the core in orientation MY and
+the inner column next to the port strip in R0, so both face the logic column
+between them. Each row of two SRAMs is one bank, banks 0 to 3 from the south,
+and the bank's mux and read register sit between the pins of its two SRAMs.
+The SRAMs keep a halo of 3.24 um at their sides and 1.08 um above and below.
+The next table gives the columns of the core from west to east.
+
+.. table:: Partition core columns, u_slice0, west to east
+
+   ============================ ===========
+   Column                       Width (um)
+   ============================ ===========
+   Outer SRAM column            33.25
+   Halo                         3.24
+   Logic column                 38.58
+   Halo                         3.24
+   Inner SRAM column            33.25
+   Halo                         3.24
+   Port register strip          15.12
+   Total                        129.92
+   ============================ ===========
+
+The logic column holds the collectors, crossbar, arbiter, issue queue and
+dispatch register. The port strip holds the register behind each of the 1,191
+pins (about 430 um² of flops). It is wider than these need, because rows
+shorter than about 14 um between the halo and the edge get no tap cells. The
+port wires cross the inner column on M5 and M6, spread over its whole height.
+
+A column of four SRAMs is 187.2 um tall, 72% of the 259.74 um core height, so
+the height is set by area and not by the SRAMs. Each bank is centred in its
+quarter of the height (64.9 um), which leaves 9.1 um at each end and 18.1 um
+between banks. These gaps carry full rows across the partition, so
+low-metal routes from the logic column reach the port strip past the inner
+column. A partition only as tall as the SRAM column with its halos (195.8 um)
+would be 172 um wide, about 1:1.1, and would widen the top.
+
+6.3 Top outline
+---------------
+
+The top is (W + S + W) x (H + c + H), where W and H are the partition's width
+and height, S is the spine width and c the channel between the north and
+south pairs. The partitions stand in mirrored pairs on either side of the
+spine. The spine must carry the wires that run north-south beside the north
+pair, counted in the next table.
+
+.. table:: North-south wires beside the north pair
+
+   ======================================================= ========= ======== ========
+   Wires                                                   Per slice Slices   Total
+   ======================================================= ========= ======== ========
+   ``opnd_valid``, ``opnd_op``, ``opnd_data``              833       2        1,666
+   ``wb_valid``, ``wb_warp``, ``wb_reg``, ``wb_data``      266       2        532
+   ``issue_valid``, ``issue_op``                           65        shared   65
+   ``wb_reserve``                                          4         2        8
+   ``issue_credit``, ``evt_``, ``cfg_steal_en``,           6         2        12
+   ``rst_n``, ``scan_en``
+   ``scan_in``, ``scan_out``                               16        2        32
+   Total                                                                      2,315
+   ======================================================= ========= ======== ========
+
+M5 (0.048 um pitch) and M7 (0.064 um pitch) give 20.83 + 15.63 = 36.46
+vertical tracks per um, or 21.9 wires per um at 60% usage, so the wires need
+2,315 / 21.9 = 105.8 um. The top's pins need more. All 2,445 pins of the north
+edge lie in the spine's span of that edge, because no horizontal layer is free
+over the partitions to bring them to the spine (M6 is the partitions' and M8
+carries power). At 60% of the M5 and M7 tracks they need 2,445 / 21.9 =
+111.8 um, and with a 1.08 um gap at each corner S = 113.94 um (2,110 sites).
+The south edge holds 2,198 pins, 54% of the same tracks. The top also routes
+north-south on M7 over the partitions, which is left as margin.
+
+Nothing in the top crosses between the north and south pairs outside the
+spine, so the channel only separates the partitions. It is set to the two
+partition halos of 2.16 um, c = 4.32 um (16 rows), and holds no rows of its
+own, since rows that short would get no tap cells. An even number of rows
+keeps the mirrored south pair on the top's row grid with its rails on the
+right nets.
+
+The top is therefore 132.084 + 113.94 + 132.084 = 378.108 um wide and 261.9 +
+4.32 + 261.9 = 528.12 um tall, 199,686 um². The partitions are placed as the
+next table gives, with the origin at the lower left corner of each outline.
+
+.. table:: Partition placement in the top
+
+   =========== ================== ============
+   Instance    Origin (um)        Orientation
+   =========== ================== ============
+   u_slice0    (0, 266.22)        R0
+   u_slice1    (246.024, 266.22)  MY
+   u_slice2    (0, 0)             MX
+   u_slice3    (246.024, 0)       R180
+   =========== ================== ============
+
+The operand and writeback stations of the north pair lie at the north end of
+the spine and those of the south pair at the south end. The issue register
+and the AXI slave lie at the middle of the north edge, beside their pins.
+
+7. Power grid and IR drop
+=========================
+
+The partition carries its supplies on M1 and M2 rails and on M5 and M6 straps
+at a 5.4 um pitch, and presents the M6 straps as its supply pins. M5 straps
+cross the SRAMs and join their M4 supply rails. In the top, rails and M5 and
+M6 straps serve the spine's cells and stop at the partitions' halos. M7, M8
+and M9 straps run over the whole die, the M7 straps are joined to the
+partitions' M6 straps where they cross, and M9 carries the top's supply pins.
+Top signals stay on M1 to M7.
+
+The static IR drop limit is 3% of the supply per rail for the assembled
+design. The drops of the two levels add, so the limit is shared as 1% inside
+each partition, measured from its M6 supply pins, and 2% in the top, measured
+from the supply points to the partitions' pins and the top's cells. The top's
+drop is computed from supply points on M9 at a 100 um pitch in both
+directions, which stand for the chip's upper grid, and not from each strap
+end.
+
+Power comes from the activity of the workload run. Each active SRAM is counted
+at 2.5 mW (estimate), which is 20 mW per slice and 80 mW for the block. The
+top takes each partition's power from that partition's own sign-off run,
+which covers its cells, its clock tree and its eight SRAMs, unless a macro
+power entry in the top's configuration overrides it. The top's grid is
+therefore loaded with the whole partition and not only its SRAMs.
+
+8. Timing budgets
+=================
+
+8.1 Corners
+-----------
+
+Both levels are closed at SS (0.63 V, 100 C) and FF with 5% OCV, 40 ps setup
+uncertainty and 10 ps hold uncertainty. The SRAM has a typical view only, so
+its arcs carry a 10% derate and the figures that rest on them are
+estimates. The top's port budgets are listed in the Mudlark-RF integration
+notes, section 7.
+
+8.2 Partition port budgets
+--------------------------
+
+Each partition input is registered at the partition edge and each output is
+driven by a register, so a pin needs only a short path inside. The top's
+share of each 1,250 ps cycle follows the length of spine that a port's wire
+crosses. Ports joined to a station at the lane edge or to a register beside
+the slice take 500 ps outside, and ports whose wires cross the spine (issue,
+credits, events and ``wb_reserve``) take 750 ps. The next table gives the
+budgets, against the mean clock arrival at the registers.
+
+.. table:: Partition port budgets
+
+   ================================================ ====== =========== ==========
+   Ports                                            Mode   Max         Min
+   ================================================ ====== =========== ==========
+   ``wb_valid``, ``wb_warp``, ``wb_reg``,           func   in 500 ps   in 0 ps
+   ``wb_data``, ``rst_n``, ``cfg_steal_en``
+   ``issue_valid``, ``issue_op``, ``wb_reserve``    func   in 750 ps   in 0 ps
+   ``opnd_valid``, ``opnd_op``, ``opnd_data``       func   out 500 ps  out -35 ps
+   ``issue_credit``, ``evt_conflict``,              func   out 750 ps  out -35 ps
+   ``evt_steal``
+   ``scan_en``, ``scan_in``                         func   in 750 ps   in 0 ps
+   ``scan_out``                                     func   out 750 ps  out -35 ps
+   ``scan_en``, ``scan_in``                         shift  in 5.0 ns   in 0 ps
+   ``scan_out``                                     shift  out 5.0 ns  out -35 ps
+   ================================================ ====== =========== ==========
+
+The minimum delays come from section 3.3. The minimum output delay of -35 ps
+requires each output to change no earlier than 35 ps after the clock reaches
+its register, which covers the station's hold time (taken as 0), the 15 ps
+station skew and 20 ps of OCV. Hold repair in the partition then meets it.
+The minimum input delay of 0 ps lies below the earliest arrival from a
+station at FF (about 45 + 2 - 15 - 20 = 12 ps), so hold buffers for those
+paths are placed in the partition. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF. The timing views are
+written with no driving cell on the clock port. The budgets must hold in all
+four placed contexts, which the flat timing of the assembled design checks.
+
+8.3 Stages inside the slice
+---------------------------
+
+The next table lists the slice stages with the least margin.
+
+.. table:: Critical slice stages
+
+   ======== ==================================================== ============================================
+   Stage    Path                                                 Limit or load
+   ======== ==================================================== ============================================
+   E1-E2    issue register and collector state, arbitration      one cycle of logic, fixed by the pipeline
+            and allocation, grant registers
+   E2-E3    grant register to SRAM address, chip enable, write   SRAM setup 50 ps, 55 ps with derate
+            enable
+   E3-E4    SRAM read, bank mux, bank read register              SRAM clock to output 218 ps, 240 ps with
+                                                                 derate (estimate)
+   E4-E5    bank read register, crossbar, collector slot         four 256-bit buses along about 190 um of
+                                                                 the logic column (estimate)
+   E5-E6    slots, dispatch select, dispatch register            ``NUM_COLLECTORS``-way select of 833 bits
+   ======== ==================================================== ============================================
+
+9. Size
+=======
+
+The next table gives the first estimates, which the first synthesis with scan
+flops replaces.
+
+.. table:: Size estimates
+
+   ======================= ============================ ============ ===============
+   Level                   Cells                        Registers    Macros
+   ======================= ============================ ============ ===============
+   ``rf_slice``            about 27,000 (4 collectors)  about 6,500  8 SRAMs
+   ``mudlark_rf`` own      about 13,000                 about 4,900  4 partitions
+   Assembled               about 121,000                about 31,000 32 SRAMs
+   ======================= ============================ ============ ===============
+
+A collector costs about 3,800 cells: 768 slot registers, their four-way
+selects and a share of the dispatch select. The slice's registers are made up
+as the next table shows.
+
+.. table:: Slice registers (estimate)
+
+   =============================================== ==========
+   Group                                           Registers
+   =============================================== ==========
+   Collector slots, 4 x 768                        3,072
+   Collector operation words, 4 x 64               256
+   Bank read registers, 4 x 256                    1,024
+   Issue queue, 8 x 64, and slice issue register   577
+   Dispatch register                               833
+   Slice writeback and writeback data registers    522
+   Grant registers, collector state, events        about 200
+   Total                                           about 6,484
+   =============================================== ==========
+
+The top's core registers are mostly its stations (4 x 1,099 = 4,396), the
+issue register (65) and the event counters (256), about 4,770 with the
+credits and control, and its AXI domain holds about 100.
+
+10. Verification
+================
+
+10.1 Testbench
+--------------
+
+The reference model and this specification come before the RTL. The
+self-checking top-level testbench is written from the specification by an
+author other than the RTL's and tests the partitions where they stand. It
+compares each dispatch of each slice with the reference model and checks
+these assertions in all runs:
+
+* ``opndN_valid`` and ``opndN_op`` are equal for the four slices in each
+  cycle (lock step).
+* Accepted operations minus returned credits never exceed 8 for any slice.
+* Operations leave each slice in the order of issue.
+* No operation is accepted and no writeback is taken while ``rf_ready`` is
+  low.
+
+The workload run prints ``FIGURE operand_bits_per_cycle`` (the four slices,
+steady state) and ``FIGURE slice_operand_bits_per_cycle`` (the least slice),
+and each run that sends conflict-free operations prints
+``FIGURE issue_latency_cycles``. The runs are listed in the next table.
+
+.. table:: Testbench runs
+
+   ============ ===================================================== ==================================================
+   Run          Stimulus                                              Checked or printed
+   ============ ===================================================== ==================================================
+   workload     conflict-free three-source stream, stealing on, each  3,072 and 768 operand bits per cycle, latency
+                operation paired with a writeback to the bank that    11 cycles at most, activity for power
+                it does not read, quarters returned together
+   conflict     sources sharing banks, writebacks into read banks     rate of a conflicting stream, conflict counters
+   nosteal      ``STEAL_EN`` cleared                                  0.8 operation per cycle with 4 collectors, no
+                                                                      steals counted
+   sources      zero to three sources, repeated registers, stealing   all operations dispatch, in order, with the
+                on and off, and a directed order test in which a      model's values
+                younger operation with no sources and an
+                immediate result follows an older one with a
+                delayed read
+   wb_one_port  writebacks on one port only, and quarters returned    lock step, values, rate
+                in different cycles
+   stall        ``issue_valid`` held high while writebacks on all     credit assertion, ``issue_ready``
+                ports hold the banks
+   core_reset   ``rst_n`` alone in mid-traffic with a writeback in    outcomes of the core reset, the first writeback
+                every cycle, an operation and a writeback at the      read back, AXI access during and after the
+                first edge with ``rf_ready`` high                     reset
+   axi_reset    ``axi_rst_n`` alone in mid-traffic with ``STEAL_EN``  steal enable restored in all slices in one
+                cleared before it                                     cycle, lock step, first AXI access after it
+   axi_regs     all registers, byte strobes, address and data in      register map and the outcomes of the AXI cases
+                both orders, unmapped addresses, counter clear
+                against events
+   random       random operations and writebacks                      values and order against the model, rate with
+                                                                      random writebacks
+   ============ ===================================================== ==================================================
+
+10.2 Other checks
+-----------------
+
+The sign-off command runs for each level with its configuration
+(``signoff/rf_slice.toml`` and ``signoff/mudlark_rf.toml``), which include the
+locked limits of the same name. The project's own scripts cover what the
+command does not measure:
+
+* a scan shift simulation through all 38 chains
+* a short four-state simulation with both resets asserted from time zero, in
+  which no control output is unknown after reset
+* flat timing of the assembled design at SS and FF with parasitics, including
+  all station to partition paths in both directions and the partition
+  budgets in all four contexts
+* skew and insertion delay over the assembled design (section 3.2)
+* utilization, channel width, hold-buffer area and SLVT share, and in CI the
+  floorplan and scan targets of the placed design (keep-outs, pin sides,
+  macro orientation, chains, routing layers)
+
+At the time of writing none of these runs or checks has been made. Their
+results are recorded in runs/.
