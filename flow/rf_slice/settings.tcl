@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# settings.tcl                Register file slice flow settings
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------
+# The fractional drives crowd the pins of M1 and M2. Flops other than
+# DFFHQNx1 to x3 have no scan twin that the swap can use, and clock gates
+# come only from the RTL's own wrappers.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+set core_utilization   0.50
+set core_aspect        2.0
+set core_margin        1.08
+set site_name          asap7sc7p5t
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+# Bank b sits in row b counted from the south. SRAM 0 of a bank is in the
+# outer column at the west edge, mirrored so that its pins face east, and
+# SRAM 1 in the inner column facing west. The strip east of the inner
+# column holds the port registers and must stay over 14 um wide to get taps.
+set sram_master        fakeram7_64x256
+set sram_name_pattern  {g_bank\\?\[(\d+)\\?\].*g_sram\\?\[(\d+)\\?\]}
+set sram_orient        {MY R0}
+set bank_count         4
+set macro_halo_x       3.24
+set macro_halo_y       1.08
+set port_strip_width   15.12
+set logic_column_min   20.0
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+# Pins run from the north end of the east edge in this order, each bus in
+# ascending bit order. The lane group starts at the north corner and the
+# control group ends at the south corner. Pitches are in M4 tracks.
+set pin_layer          M4
+set pin_corner_gap     2.0
+set lane_pins          {opnd_valid opnd_op opnd_data wb_valid wb_warp wb_reg wb_data}
+set control_pins       {wb_reserve issue_valid issue_op issue_credit cfg_steal_en
+                        evt_conflict evt_steal rst_n clk scan_en scan_in scan_out}
+set lane_pin_pitch     3
+set control_pin_pitch  4
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+set supply_pin_layer   M6
+set strap_pitch        5.4
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# Chain groups as first chain, number of chains and flop patterns. A flop
+# joins the first group that it matches.
+set scan_chains        {{0 8 {*}}}
+set scan_chain_limit   1000
+set scan_exclude       {}
+set scan_not_last      {}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+set place_density      0.60
