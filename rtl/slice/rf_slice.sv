@@ -2,7 +2,7 @@
 // rf_slice.sv                 Register file slice partition
 // ----------------------------------------------------------------------
 module rf_slice #(
-    parameter int NUM_COLLECTORS = 4
+    parameter int NUM_COLLECTORS = 5
 ) (
     input  logic         clk,
     input  logic         rst_n,
