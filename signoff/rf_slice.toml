@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# rf_slice.toml               Register file slice sign-off configuration
+# ----------------------------------------------------------------------
+include = "signoff/rf_slice.limits.toml"
+design  = "designs/rf_slice.json"
+
+[files]
+synth = "build/rf_slice/1_synth.v"
+def   = "build/rf_slice/6_final.def"
+gds   = "build/rf_slice/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rf_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+[[timing.port]]
+name     = ["issue_valid", "issue_op", "wb_reserve"]
+modes    = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name     = ["wb_valid", "wb_warp", "wb_reg", "wb_data", "rst_n", "cfg_steal_en"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["issue_credit", "evt_conflict", "evt_steal"]
+modes     = ["func"]
+output_ns = [-0.02, 0.75]
+
+[[timing.port]]
+name      = ["opnd_valid", "opnd_op", "opnd_data"]
+modes     = ["func"]
+output_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [-0.02, 0.75]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [-0.02, 5.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in and stitched after placement"
