@@ -1,0 +1,23 @@
+==================
+Mudlark-RF runs
+==================
+
+Every run that decided something is listed below, with the stage it
+reached and its main figures. Slacks are in picoseconds at the slow corner
+(SS) with the flow's estimated parasitics unless a row says otherwise. A
+dash marks a figure that the stage does not produce. Each run names the
+commit whose files it was made from.
+
+.. table:: Runs
+
+   ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
+   Run   Level        Commit  Stage        WNS     TNS   Hold   Overflow DRC   Area (um2)    Record
+   ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
+   R01   rf_slice     f78e717 synthesis    --      --    --     --       --    15,531        `R01 <r01_collectors.rst>`_
+   R02   rf_slice     f78e717 synthesis    --      --    --     --       --    16,016        `R01 <r01_collectors.rst>`_
+   R03   rf_slice     b735ca8 placement    +146.8  0     -7.4   --       --    33,747 core   `R03 <r03_first_placement.rst>`_
+   R04   mudlark_rf   b735ca8 placement    +158.5  0     +22.6  --       --    198,870 die   `R03 <r03_first_placement.rst>`_
+   ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
+
+R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
+the synthesized cell area, not a core.
