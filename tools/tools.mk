@@ -12,6 +12,7 @@ PNR          ?= laypnr
 EQUIV        ?= eqcheck
 SIM          ?= poppy
 VIEWER       ?= openroad
+GDS_MERGE    ?= klayout
 
 # ----------------------------------------------------------------------
 # Command lines
@@ -26,6 +27,13 @@ pnr_session  = $(PNR_CMD) $(1)
 pnr_try      = $(PNR_CMD) $(1) > $(2) 2>&1
 pnr_run      = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 view_run     = $(VIEWER_CMD) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
+gds_run      = $(GDS_MERGE) -zz -r $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
+
+# ----------------------------------------------------------------------
+# Options of the layout tool's own
+# ----------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+PNR_CTS_ARGS ?= -max_skew 30
 
 # ----------------------------------------------------------------------
 # Equivalence
