@@ -33,8 +33,17 @@ corner_libs   = $(foreach vt,$(KIT_VTS), \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 CELL_LEFS     = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 LEF_FILES     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The kit's SRAMs have no layout and stay empty cells in the GDS
+MACRO_GDS       ?=
+GDS_ALLOW_EMPTY ?= fakeram.*
+
+# A hardened block has a timing view for each corner (NAME_ss.lib and so
+# on). A macro with a typical view only is read at every corner.
+macro_libs    = $(subst _ss.lib,_$(1).lib,$(MACRO_LIBS))
 SYNTH_LIBS    = $(strip $(call corner_libs,SS) $(MACRO_LIBS))
-FAST_LIBS     = $(strip $(call corner_libs,FF) $(MACRO_LIBS))
+TYPICAL_LIBS  = $(strip $(call corner_libs,TT) $(call macro_libs,tt))
+FAST_LIBS     = $(strip $(call corner_libs,FF) $(call macro_libs,ff))
 
 # ----------------------------------------------------------------------
 # Environment of the stage scripts
@@ -56,6 +65,10 @@ export FLOW_SETTINGS = flow/$(LEVEL)/settings.tcl
 STAMPS       := $(BUILD)/stamps
 COMMON_TCL    = flow/common/load.tcl $(FLOW_SETTINGS) flow/$(LEVEL)/config.mk \
                 $(SDC_FUNC) $(wildcard constraints/$(LEVEL)_common.sdc)
+MACRO_VIEWS   = $(sort $(MACRO_LEFS) $(MACRO_LIBS) $(call macro_libs,tt) $(call macro_libs,ff))
+
+# A script with the flow scripts that it sources by name
+sourced       = $(sort $(1) $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_/]*\.tcl' $(1) 2>/dev/null)))
 
 # $(1) stamp, $(2) files, $(3) words that also count
 define stamp
@@ -68,13 +81,24 @@ endef
 FORCE:
 
 # ----------------------------------------------------------------------
+# Hardened partitions
+# ----------------------------------------------------------------------
+# A black box with a flow of its own is built first, in a make of its
+# own level, up to its abstract views. Every stamp then hashes the views.
+PARTITIONS    = $(foreach box,$(BLACKBOXES),$(if $(wildcard flow/$(box)/config.mk),$(box)))
+
+.PHONY: partitions
+partitions:
+	@$(foreach box,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(box) BUILD=build/$(box) abstract || exit 1;)
+
+# ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(FLOW_SETTINGS) $(RTL_FILES) \
                 $(SDC_FUNC) $(wildcard constraints/$(LEVEL)_common.sdc)
 
-$(STAMPS)/1_synth.sum: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_LIBS) $(LEF_FILES) $(SYNTH_PARAMS) $(BLACKBOXES) $(THREADS))
+$(STAMPS)/1_synth.sum: partitions FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS) $(MACRO_VIEWS),$(SYNTH_LIBS) $(LEF_FILES) $(SYNTH_PARAMS) $(BLACKBOXES) $(THREADS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sum
 	@mkdir -p $(BUILD)/logs
@@ -92,15 +116,15 @@ synth: $(BUILD)/1_synth.v
 # script is the level's own where it has one, else the common one.
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
 
-# $(1) output, $(2) script name, $(3) input
+# $(1) output, $(2) script name, $(3) input, $(4) environment
 define layout_stage
-$(STAMPS)/$(1).sum: $(3) $(call stage_script,$(2)) $(COMMON_TCL) FORCE
-	$$(call stamp,$$@,$(3) $(call stage_script,$(2)) $(COMMON_TCL),$(LEF_FILES) $(LIB_FILES))
+$(STAMPS)/$(1).sum: $(3) partitions FORCE
+	$$(call stamp,$$@,$(3) $$(call sourced,$(call stage_script,$(2))) $(COMMON_TCL) $(MACRO_VIEWS),$(LEF_FILES) $(LIB_FILES) $(4))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $$@
-	INPUT=$(3) OUTPUT=$$@ STAGE=$(1) \
+	INPUT=$(3) OUTPUT=$$@ STAGE=$(1) $(4) \
 	    $$(call pnr_run,$(call stage_script,$(2)),$(BUILD)/logs/$(1).log)
 endef
 
@@ -113,10 +137,22 @@ $(eval $(call layout_stage,3_1_global,global_place,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,3_2_stitch,scan_stitch,$(BUILD)/3_1_global.odb))
 $(eval $(call layout_stage,3_place,place,$(BUILD)/3_2_stitch.odb))
 
-.PHONY: floorplan global_place place
+# The back end repairs hold at the slow and the fast corner together
+BACK_END_ENV  = FAST_LIB_FILES="$(FAST_LIBS)" CTS_ARGS="$(PNR_CTS_ARGS)"
+
+$(eval $(call layout_stage,4_cts,cts,$(BUILD)/3_place.odb,$(BACK_END_ENV)))
+$(eval $(call layout_stage,5_1_groute,global_route,$(BUILD)/4_cts.odb,$(BACK_END_ENV)))
+$(eval $(call layout_stage,5_route,route,$(BUILD)/5_1_groute.odb,$(BACK_END_ENV)))
+$(eval $(call layout_stage,6_final,final,$(BUILD)/5_route.odb,$(BACK_END_ENV)))
+
+.PHONY: floorplan global_place place cts global_route route final
 floorplan:    $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_2_stitch.odb
 place:        $(BUILD)/3_place.odb
+cts:          $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_groute.odb
+route:        $(BUILD)/5_route.odb
+final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # ----------------------------------------------------------------------
 # Views
@@ -126,8 +162,8 @@ place:        $(BUILD)/3_place.odb
 
 # $(1) output, $(2) script, $(3) input, $(4) runner, $(5) environment
 define view
-$(STAMPS)/$(notdir $(1)).sum: $(3) $(2) $(COMMON_TCL) FORCE
-	$$(call stamp,$$@,$(3) $(2) $(COMMON_TCL),$(5) $(LEF_FILES))
+$(STAMPS)/$(notdir $(1)).sum: $(3) FORCE
+	$$(call stamp,$$@,$(3) $$(call sourced,$(2)) $(COMMON_TCL),$(5) $(LEF_FILES))
 
 $(1): $(STAMPS)/$(notdir $(1)).sum
 	@mkdir -p $(dir $(1)) $(BUILD)/logs
@@ -136,18 +172,32 @@ $(1): $(STAMPS)/$(notdir $(1)).sum
 endef
 
 ABSTRACT = $(BUILD)/abstract
+PICTURE  = $(call stage_script,picture)
 
-$(eval $(call view,$(BUILD)/3_place.def,flow/common/export.tcl,$(BUILD)/3_place.odb,pnr_run))
-$(eval $(call view,$(BUILD)/3_place_noscan.v,flow/common/export.tcl,$(BUILD)/3_place.odb,pnr_run,DROP_PORTS=scan_out))
-$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP).lef,flow/common/abstract.tcl,$(BUILD)/3_place.odb,pnr_run))
-$(eval $(call view,$(BUILD)/3_place.png,flow/common/picture.tcl,$(BUILD)/3_place.def,view_run))
+$(foreach stage,3_place 6_final, \
+    $(eval $(call view,$(BUILD)/$(stage).def,flow/common/export.tcl,$(BUILD)/$(stage).odb,pnr_run)) \
+    $(eval $(call view,$(BUILD)/$(stage)_noscan.v,flow/common/export.tcl,$(BUILD)/$(stage).odb,pnr_run,DROP_PORTS=scan_out)) \
+    $(eval $(call view,$(BUILD)/$(stage).png,$(PICTURE),$(BUILD)/$(stage).def,view_run)))
 
-# One session a corner, so that each view holds its own corner's delays
-$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ss.lib,flow/common/abstract.tcl,$(BUILD)/3_place.odb,pnr_run,LIB_FILES="$(SYNTH_LIBS)"))
-$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ff.lib,flow/common/abstract.tcl,$(BUILD)/3_place.odb,pnr_run,LIB_FILES="$(FAST_LIBS)"))
+# The layout of every cell is merged into the final DEF
+GDS_FILES     = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+                $(MACRO_GDS)
+$(eval $(call view,$(BUILD)/6_final.gds,flow/common/gds.py,$(BUILD)/6_final.def,gds_run, \
+    LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILES="$(strip $(GDS_FILES))" \
+    GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" DESIGN_TOP=$(DESIGN_TOP)))
+
+# The views come from the latest stage that exists, the placement until
+# the slice is routed. One session a corner, so that each view holds its
+# own corner's delays.
+ABSTRACT_SOURCE ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_place.odb)
+
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP).lef,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run))
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ss.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(SYNTH_LIBS)"))
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_tt.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(TYPICAL_LIBS)"))
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ff.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(FAST_LIBS)"))
 
 .PHONY: abstract picture
-abstract: $(ABSTRACT)/$(DESIGN_TOP).lef $(ABSTRACT)/$(DESIGN_TOP)_ss.lib $(ABSTRACT)/$(DESIGN_TOP)_ff.lib
+abstract: $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(ABSTRACT)/$(DESIGN_TOP)$(view))
 picture:  $(BUILD)/3_place.png
 
 # ----------------------------------------------------------------------

@@ -8,9 +8,40 @@ source flow/common/load.tcl
 # free, so that the level above sees the shift arcs too.
 set ::abstract_view 1
 set ::scan_en_free  1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
 
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+# A routed block is extracted. A placed one is estimated, with ideal
+# clocks until its tree is built.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set clock_driver [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set tree_built [string match BUF* [[$clock_driver getMaster] getName]]
+
+set timing_view [expr {[file extension $::env(OUTPUT)] eq ".lib"}]
+if {$routed && $timing_view} {
+    set spef [file rootname $::env(OUTPUT)].spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+if {$tree_built} {
+    read_tree_constraints
+} else {
+    read_sdc $::env(SDC_FUNC)
+}
+
+# ----------------------------------------------------------------------
+# View
+# ----------------------------------------------------------------------
 set output $::env(OUTPUT)
 switch [file extension $output] {
     .lef {

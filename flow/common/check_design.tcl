@@ -62,7 +62,9 @@ foreach inst [$block getInsts] {
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         lappend failures "macro $name is off the manufacturing grid"
     }
-    if {([$box xMin] - [$core xMin]) % $step_x || ([$box yMin] - [$core yMin]) % $step_y} {
+    # A macro sits on the site columns. Its height follows the tracks of
+    # its pin layer, which place_macro snaps it to, not the rows.
+    if {([$box xMin] - [$core xMin]) % $step_x} {
         lappend failures "macro $name is off the site grid"
     }
     foreach {other other_box} $boxes {

@@ -3,8 +3,19 @@
 # ----------------------------------------------------------------------
 source $::env(FLOW_SETTINGS)
 
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# The back end repairs hold at the fast corner too
+if {[info exists ::env(FAST_LIB_FILES)]} {
+    define_corners ss ff
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # A database holds its own LEF
@@ -37,6 +48,15 @@ set dbu   [$block getDbUnitsPerMicron]
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} break
+}
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again with the tree's parasitics in place.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    set ::scan_en_free 1
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
 }
 
 # Instance names against the glob patterns of a setting

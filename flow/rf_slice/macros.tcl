@@ -59,10 +59,13 @@ set share [expr {double([$core dy]) / $bank_count}]
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     set y [expr {[$core yMin] + $bank * $share + ($share - $sram_height) / 2.0}]
     set y [expr {[$core yMin] + round(($y - [$core yMin]) / $row_step) * $row_step}]
+    # place_macro moves each SRAM onto the grid of its pin layer's tracks,
+    # without which the router finds no access to its pins
     foreach index {0 1} {
         set inst [dict get $srams $bank $index]
-        $inst setOrient [lindex $sram_orient $index]
-        $inst setLocation [lindex $column_x $index] $y
+        place_macro -macro_name [$inst getName] \
+            -location [list [expr {double([lindex $column_x $index]) / $dbu}] [expr {double($y) / $dbu}]] \
+            -orientation [lindex $sram_orient $index]
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
         puts [format "macros: bank %d SRAM %d %-40s %s at %.3f %.3f" $bank $index \

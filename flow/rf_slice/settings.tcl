@@ -79,3 +79,51 @@ set scan_not_last      {}
 # Placement
 # ----------------------------------------------------------------------
 set place_density      0.60
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, since the
+# platform's clock value has about 2.7 times the resistance of M5. The
+# tree is built of LVT buffers to keep the insertion delay down.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_sink_cluster 32
+set clock_cluster_span 40
+
+# The SRAM clock gates are moved beside their SRAMs and hung on the tree
+# net that clocks the SRAM this much ahead of the mean register, a stub
+# costing the given ps per um. The lead gives the SRAM inputs part of
+# their 55 ps of hold without breaking the skew.
+set sram_gate_master   ICGx3_ASAP7_75t_R
+set sram_clock_lead    10
+set sram_stub_cost     0.5
+
+# Gated branches whose mean arrival is further than this from that of
+# all registers are moved on the tree in the same way
+set clock_branch_tolerance 8
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+# Sign-off times each corner alone, and a slice inside the top reads a
+# few picoseconds worse on hold, so the margin is kept in the slice. The
+# buffer limit counts cells, not area.
+set setup_margin       10
+set hold_margin        8
+set hold_buffer_limit  40
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+set route_layer_adjustment 0.2
+set route_iterations   64
+set route_time_limit   2400
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+# Plain fillers only, since decaps added after routing can break the
+# spacing to wires
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
