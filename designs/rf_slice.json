@@ -41,18 +41,19 @@
     ],
     "inc": [],
     "instance": "dut.u_slice0",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=conflict",
-      "+test=no_steal",
-      "+test=sources",
-      "+test=one_port",
-      "+test=stall",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=registers",
-      "+test=random"
+      "+test=workload +seed=1",
+      "+test=conflict +seed=2",
+      "+test=no_steal +seed=3",
+      "+test=sources +seed=4",
+      "+test=one_port +seed=5",
+      "+test=stall +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=registers +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

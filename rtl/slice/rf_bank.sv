@@ -93,7 +93,7 @@ module rf_bank #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (!rst_n) chip_enable != 2'b11);
-    assert property (@(posedge clk) disable iff (!rst_n) !write_enable || (chip_enable != 2'b00));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) chip_enable != 2'b11);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_enable || (chip_enable != 2'b00));
 
 endmodule

@@ -145,8 +145,8 @@ module rf_bank_arbiter #(
         end
 
         // Invariants
-        assert property (@(posedge clk) disable iff (!rst_n) ({write_bank[b], head_grant[b], bank_grant[b]} & ({write_bank[b], head_grant[b], bank_grant[b]} - 1'b1)) == '0);
-        assert property (@(posedge clk) disable iff (!rst_n) !write_bank[b] || reserved[b]);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ({write_bank[b], head_grant[b], bank_grant[b]} & ({write_bank[b], head_grant[b], bank_grant[b]} - 1'b1)) == '0);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_bank[b] || reserved[b]);
 
     end
 
@@ -194,7 +194,7 @@ module rf_bank_arbiter #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (!rst_n) (allocate_pointer != '0) && ((allocate_pointer & (allocate_pointer - 1'b1)) == '0));
-    assert property (@(posedge clk) disable iff (!rst_n) !(|(allocate_pointer & collector_valid)) || (&collector_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (allocate_pointer != '0) && ((allocate_pointer & (allocate_pointer - 1'b1)) == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(allocate_pointer & collector_valid)) || (&collector_valid));
 
 endmodule

@@ -126,10 +126,10 @@ module rf_collector #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (!rst_n) !allocate || !valid || dispatch);
-    assert property (@(posedge clk) disable iff (!rst_n) !dispatch || full);
-    assert property (@(posedge clk) disable iff (!rst_n) (load & loaded) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) (granted_now & granted) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) !allocate || (load == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !allocate || !valid || dispatch);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dispatch || full);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (load & loaded) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (granted_now & granted) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !allocate || (load == '0));
 
 endmodule

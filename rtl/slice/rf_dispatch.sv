@@ -85,6 +85,6 @@ module rf_dispatch #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (!rst_n) (dispatch_pointer != '0) && ((dispatch_pointer & (dispatch_pointer - 1'b1)) == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (dispatch_pointer != '0) && ((dispatch_pointer & (dispatch_pointer - 1'b1)) == '0));
 
 endmodule

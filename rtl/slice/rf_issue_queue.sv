@@ -127,8 +127,8 @@ module rf_issue_queue (
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
-    assert property (@(posedge clk) disable iff (!rst_n) !head_allocate || head_valid);
-    assert property (@(posedge clk) disable iff (!rst_n) empty == (count == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_allocate || head_valid);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) empty == (count == '0));
 
 endmodule
