@@ -15,6 +15,7 @@ space        := $(empty) $(empty)
 comma        := ,
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/$(LEVEL)/config.mk
 
 # ----------------------------------------------------------------------
@@ -255,3 +256,28 @@ run:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+# The top's GDS takes in each hardened partition's own GDS
+PARTITION_GDS = $(foreach box,$(PARTITIONS),build/$(box)/6_final.gds)
+export PARTITION_GDS
+
+# A session of make run with the slow and the fast corner loaded
+ifdef BACK_END_SESSION
+export FAST_LIB_FILES = $(FAST_LIBS)
+endif
+
+# Latency of the partition's port registers, for slice_port_offset
+.PHONY: slice-ports
+slice-ports:
+	$(MAKE) --no-print-directory LEVEL=rf_slice BACK_END_SESSION=1 run \
+	    SCRIPT=flow/mudlark_rf/slice_ports.tcl CHECK_DB=build/rf_slice/6_final.odb
+
+# Sign-off checks of the routed top that need no simulation or decks
+SIGNOFF_BACK_END = slack,electrical,clocks,sdc,constrained,exceptions,placement,routing,macros,grid
+
+.PHONY: signoff-back-end
+signoff-back-end: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_BACK_END) --out build/signoff_backend/$(LEVEL)
