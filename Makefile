@@ -238,9 +238,22 @@ signoff-early: $(BUILD)/3_place.def
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-.PHONY: ci-place
+.PHONY: ci ci-place ci-top ci-function-rf_slice ci-function-mudlark_rf
 ci-place:
 	$(MAKE) LEVEL=rf_slice check-design check-floorplan check-floorplan-bad equiv signoff-early
+
+# The top is placed too, so that its constraints are judged on a layout
+ci-top: ci-place
+	$(MAKE) LEVEL=mudlark_rf THREADS=4 place signoff-early
+
+# Sign-off of the sources at each level, mutants included
+CI_FUNCTION = lock,design,bench,mutants
+ci-function-rf_slice ci-function-mudlark_rf:
+	signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION) --out build/ci/$(@:ci-function-%=%)_function
+
+ci:
+	$(MAKE) -j3 --output-sync=target ci-function-rf_slice ci-function-mudlark_rf ci-top
+	$(MAKE) sim-fourstate
 
 # ----------------------------------------------------------------------
 # Sessions
@@ -280,4 +293,4 @@ SIGNOFF_BACK_END = slack,electrical,clocks,sdc,constrained,exceptions,placement,
 
 .PHONY: signoff-back-end
 signoff-back-end: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_BACK_END) --out build/signoff_backend/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_BACK_END) --out build/signoff_backend/$(LEVEL)
