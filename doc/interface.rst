@@ -259,7 +259,9 @@ Operations enter the slice's issue queue in order. The head is the oldest
 operation in the queue that has not been allocated, and may be the one that
 arrived at the last edge. The queue holds 8 operations.
 
-The collectors form a ring and are allocated and released in order. In each
+The slice has five collectors (``NUM_COLLECTORS``, chosen from the first
+synthesis in the range 3 to 5). The collectors form a ring and are
+allocated and released in order. In each
 cycle the head is allocated to the next collector of the ring if that
 collector is free. A collector is free when it holds no operation, or when it
 dispatches in the same cycle. ``issue_credit`` pulses once for every
@@ -319,8 +321,10 @@ Each slice drives two registered event outputs, counted by the top.
 --------------
 
 With stealing on, a conflict-free operation holds its collector for four
-cycles, so four collectors sustain one operation per cycle and 768 operand
-bits per slice per cycle, 3,072 for the block. An operation is conflict-free
+cycles, so four or more collectors sustain one operation per cycle and 768
+operand bits per slice per cycle, 3,072 for the block. With stealing off it
+holds the collector for five cycles, which the five collectors also
+sustain. An operation is conflict-free
 when its valid sources lie in different banks and no writeback arbitrated in
 its allocation cycle reserves one of those banks. A writeback sampled in the
 same cycle as the operation's issue is arbitrated in the operation's
@@ -333,7 +337,8 @@ allocation cycle.
 ---------------------
 
 The top keeps one credit counter per slice. Each is reset to 8, decremented
-for each accepted operation and incremented for each ``issue_credit`` pulse.
+for each accepted operation and incremented one edge after each
+``issue_credit`` pulse, which the top registers first.
 ``issue_ready`` is a register loaded from the next cycle's counters. It is
 high only while every slice has at least one credit after the accept and the
 returns of the current cycle, and while the core is out of reset. An accepted
@@ -359,7 +364,8 @@ STEAL_EN, by a write or by an AXI reset, governs the arbitration of every
 slice from the fourth core edge after the ``axi_clk`` edge that changes the
 register at the latest. Two 32-bit
 counters per slice count the cycles in which ``evt_conflict`` and
-``evt_steal`` are high. They wrap at 2^32.
+``evt_steal`` are high. They wrap at 2^32. A core reset clears them, and an
+AXI reset leaves them unchanged.
 
 8. AXI4-Lite register map
 =========================
