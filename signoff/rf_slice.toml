@@ -25,22 +25,18 @@ sdc  = ["constraints/rf_slice_shift.sdc"]
 # ----------------------------------------------------------------------
 [[timing.port]]
 name     = ["issue_valid", "issue_op", "wb_reserve"]
-modes    = ["func"]
 input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name     = ["wb_valid", "wb_warp", "wb_reg", "wb_data", "rst_n", "cfg_steal_en"]
-modes    = ["func"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name      = ["issue_credit", "evt_conflict", "evt_steal"]
-modes     = ["func"]
 output_ns = [-0.02, 0.75]
 
 [[timing.port]]
 name      = ["opnd_valid", "opnd_op", "opnd_data"]
-modes     = ["func"]
 output_ns = [-0.02, 0.5]
 
 [[timing.port]]
