@@ -17,6 +17,7 @@ comma        := ,
 include tools/tools.mk
 include tools/sim.mk
 include flow/$(LEVEL)/config.mk
+include tools/scan.mk
 
 # ----------------------------------------------------------------------
 # Kit
@@ -199,12 +200,14 @@ $(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ff.lib,flow/common/abstract.tcl,$(A
 
 .PHONY: abstract picture
 abstract: $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(ABSTRACT)/$(DESIGN_TOP)$(view))
-picture:  $(BUILD)/3_place.png
+picture:  $(BUILD)/3_place.png $(if $(wildcard $(BUILD)/6_final.odb),$(BUILD)/6_final.png)
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-CHECK_DB     ?= $(BUILD)/3_place.odb
+# The checks read the latest stage that exists, the placement until the
+# slice is routed, and equiv reads that stage's netlist
+CHECK_DB     ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_place.odb)
 
 # Unconstrained ends, constraints that match nothing, macros and supplies
 .PHONY: check-design check-floorplan check-floorplan-bad equiv signoff-early
@@ -227,7 +230,7 @@ check-floorplan-bad: $(CHECK_DB)
 	then echo "check_floorplan passed a spoiled layout"; false; \
 	else grep '^check_floorplan' $(BUILD)/logs/check_floorplan_bad.log; fi
 
-EQUIV_NETLIST = $(BUILD)/3_place_noscan.v
+EQUIV_NETLIST = $(patsubst %.odb,%_noscan.v,$(CHECK_DB))
 equiv: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 	$(equiv_recipe)
 
