@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/mudlark_rf/config.mk",
     "sdc": [
-      "constraints/mudlark_rf_func.sdc",
-      "constraints/mudlark_rf_shift.sdc"
+      "constraints/mudlark_rf_func.sdc"
     ]
   },
   "goal": {

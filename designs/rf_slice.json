@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/rf_slice/config.mk",
     "sdc": [
-      "constraints/rf_slice_func.sdc",
-      "constraints/rf_slice_shift.sdc"
+      "constraints/rf_slice_func.sdc"
     ]
   },
   "goal": {

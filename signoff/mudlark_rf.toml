@@ -25,6 +25,28 @@ sdc  = ["constraints/mudlark_rf_shift.sdc"]
 # ----------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------
+# The shift mode keeps the functional port delays, held to the same budgets
+[[timing.port]]
+name     = ["issue_valid", "issue_op"]
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "wb*"
+modes    = ["shift"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "opnd*"
+modes     = ["shift"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
 [[timing.port]]
 name      = ["issue_ready", "rf_ready"]
 output_ns = [0.0, 0.625]
