@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/$(LEVEL)/config.mk
 include tools/scan.mk
+include flow/targets.mk
 
 # ----------------------------------------------------------------------
 # Kit
@@ -205,9 +206,9 @@ picture:  $(BUILD)/3_place.png $(if $(wildcard $(BUILD)/6_final.odb),$(BUILD)/6_
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-# The checks read the latest stage that exists, the placement until the
-# slice is routed, and equiv reads that stage's netlist
-CHECK_DB     ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_place.odb)
+# The checks read the placement unless CHECK_DB names another stage, such
+# as $(BUILD)/6_final.odb, and equiv reads that stage's netlist
+CHECK_DB     ?= $(BUILD)/3_place.odb
 
 # Unconstrained ends, constraints that match nothing, macros and supplies
 .PHONY: check-design check-floorplan check-floorplan-bad equiv signoff-early
