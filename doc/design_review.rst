@@ -30,7 +30,7 @@ recorded in runs/. The findings are listed in the next table.
         allocated operation reads, the read slips a cycle,           the rate with random writebacks is recorded too.
         and four collectors give about 0.74 to 0.84
         operation per cycle.
-   R2   An operation reading bank 0 is issued at t, and    serious   The top sends every slice the union of the banks   wb_one_port, lock-step
+   R2   An operation reading bank 0 is issued at t, and    serious   The top sends every slice the union of the banks   one_port, lock-step
         only ``wb0_`` writes bank 0 in that cycle. Slice 0           written by the four ports (``wb_reserve``), and    assertion in all runs
         dispatches at t+8 and slices 1 to 3 at t+7, and              each slice reserves them, so the four make the
         slice 0 stays a cycle behind.                                same grants.
@@ -39,7 +39,7 @@ recorded in runs/. The findings are listed in the next table.
         reaches 1 accepts a seventh operation and the                counts.                                            first edge with ``rf_ready``
         counter wraps. Credits cleared to zero at reset                                                                 high)
         keep ``issue_ready`` low for ever.
-   R4   An operation with no valid source reaches the head serious   The head is allocated whenever the next collector  sources, nosteal
+   R4   An operation with no valid source reaches the head serious   The head is allocated whenever the next collector  sources, no_steal
         with stealing on. It needs no bank, so nothing is            is free, with or without stealing. An operation
         stolen for it and it is never allocated. The queue           with no valid source is full when it is allocated.
         fills and ``issue_ready`` stays low.
@@ -78,7 +78,7 @@ recorded in runs/. The findings are listed in the next table.
         An AXI reset alone changes the steal enable, and             captured in one core register before it fans out
         slices that see the change in different cycles               to the slices through equal numbers of registers.
         leave lock step.
-   R12  Each port cycle of a writeback reserves its bank   serious   The lanes must return a warp's four quarters in    workload, wb_one_port
+   R12  Each port cycle of a writeback reserves its bank   serious   The lanes must return a warp's four quarters in    workload, one_port
         in every slice. When the slices' results return              the same cycle. Skewed returns stay correct and
         with a skew of 0 to 3 cycles, a three-source                 keep lock step, at the lower rate.
         operation costs 3 + 4 bank cycles, and the rate

@@ -612,14 +612,14 @@ and each run that sends conflict-free operations prints
                 operation paired with a writeback to the bank that    11 cycles at most, activity for power
                 it does not read, quarters returned together
    conflict     sources sharing banks, writebacks into read banks     rate of a conflicting stream, conflict counters
-   nosteal      ``STEAL_EN`` cleared                                  0.8 operation per cycle with 4 collectors, no
+   no_steal      ``STEAL_EN`` cleared                                  0.8 operation per cycle with 4 collectors, no
                                                                       steals counted
    sources      zero to three sources, repeated registers, stealing   all operations dispatch, in order, with the
                 on and off, and a directed order test in which a      model's values
                 younger operation with no sources and an
                 immediate result follows an older one with a
                 delayed read
-   wb_one_port  writebacks on one port only, and quarters returned    lock step, values, rate
+   one_port  writebacks on one port only, and quarters returned    lock step, values, rate
                 in different cycles
    stall        ``issue_valid`` held high while writebacks on all     credit assertion, ``issue_ready``
                 ports hold the banks
