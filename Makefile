@@ -19,6 +19,8 @@ include tools/sim.mk
 include flow/$(LEVEL)/config.mk
 include tools/scan.mk
 include flow/targets.mk
+include flow/handoff.mk
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------
 # Kit

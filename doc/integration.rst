@@ -206,24 +206,106 @@ workload run.
 9. Hand-off views
 =================
 
-The Makefile builds the views in the next table from a clean checkout.
-Figures in them that rest on the SRAM's typical-only model are estimates. At
-the time of writing none of these views has been built.
+``make handoff`` builds the partition, its abstract views and the top, in
+that order, and writes the hand-off views into ``build/handoff``, one folder
+for each level. Every view is copied or generated from the routed database of
+its level. ``make handoff-views`` writes the same files from the layouts as
+they stand, without building. Figures that rest on the SRAM's typical-only
+model are estimates. The flat timing, skew and insertion reports come from
+``make check-targets``.
 
-.. table:: Hand-off views
+The views of the partition are given in the next table.
 
-   ================================ ============================================================
-   View                             Contents
-   ================================ ============================================================
-   Partition GDS and LEF abstract   ``rf_slice`` with its eight SRAMs, pins on the spine edge
-   Partition Liberty                SS and FF, each written in its own session from the routed
-                                    partition, with no driving cell on the clock
-   Top GDS                          ``mudlark_rf`` merged with the partitions and SRAMs
-   Top LEF, Liberty, netlist        ``mudlark_rf`` for chip integration
-   SPEF                             each level, SS and FF
-   SDC                              the top's ``func`` and ``shift`` modes
-   Pin-order file                   position of each pin at both levels
-   Budget file                      the partition port budgets
-   Timing and clock reports         flat setup and hold over both levels at SS and FF, skew
-                                    and insertion delay of both clocks
-   ================================ ============================================================
+.. table:: Partition views
+
+   ============================= ========= =============================================
+   File                          Format    Contents
+   ============================= ========= =============================================
+   ``rf_slice.gds``              GDSII     Layout, with the SRAMs as empty cells
+   ``rf_slice.lef``              LEF       Abstract with pins on M4 and blockages to M6
+   ``rf_slice_ss.lib``,          Liberty   Timing model of each corner, written in its
+   ``_tt.lib``, ``_ff.lib``                own session with no driving cell on the clock
+   ``rf_slice.v``                Verilog   Final netlist without taps and fill
+   ``rf_slice.spef``             SPEF      Parasitics extracted from the routed layout
+   ``rf_slice_func.sdc``,        SDC       Constraints of each mode. Both source
+   ``rf_slice_shift.sdc``                  ``rf_slice_common.sdc``, which is included
+   ``rf_slice_pins.txt``         Text      Pin order (section 9.1)
+   ``rf_slice_budgets.txt``      Text      Port budgets (section 9.2)
+   ============================= ========= =============================================
+
+The views of the top are given in the next table.
+
+.. table:: Top-level views
+
+   ============================= ========= =============================================
+   File                          Format    Contents
+   ============================= ========= =============================================
+   ``mudlark_rf.gds``            GDSII     Layout with the four partitions merged
+   ``mudlark_rf.v``              Verilog   Final netlist, with the partitions as
+                                           ``rf_slice`` instances
+   ``mudlark_rf.spef``           SPEF      Parasitics of the top's own nets
+   ``mudlark_rf_func.sdc``,      SDC       Constraints of each mode, with
+   ``mudlark_rf_shift.sdc``                ``mudlark_rf_common.sdc``
+   ``mudlark_rf_pins.txt``       Text      Pin order (section 9.1)
+   ============================= ========= =============================================
+
+The port budgets in both SDC files are set against the mean clock arrival by
+``at_mean_arrival``, which the common file sources from the sign-off
+installation. The timing environment that reads these files must provide it.
+
+``make handoff`` fails unless the partition's views are newer than the routed
+partition and older than the routed top, and the top's GDS is newer than the
+partition's.
+
+9.1 Pin-order file
+------------------
+
+The pin-order file is generated from the routed database and lists every
+signal pin, one row per pin, edge by edge. Its header names the script and the
+database that it was generated from. The columns are given in the next table.
+
+.. table:: Pin-order columns
+
+   ============= ==========================================================
+   Column        Contents
+   ============= ==========================================================
+   pin           Port name, with the bit index for a bus
+   direction     input or output
+   layer         Metal layer of the pin shape
+   edge          N, E, S or W
+   position_um   Centre of the pin shape along the edge, from the west end
+                 of the N and S edges and from the south end of E and W
+   index         Place along the edge, from 0 at the same end
+   ============= ==========================================================
+
+Every pin of ``rf_slice`` is on its east edge in R0, with the lane end at the
+north, so the lane group holds the highest indices. Copies placed MY, MX or
+R180 keep the order from the same corner of the partition, so one file serves
+all four placements.
+
+9.2 Budget file
+---------------
+
+The budget file holds the partition's port budgets as set in its functional
+and shift SDC, one row per port group and mode. A group is a bus or a single
+port. The columns are given in the next table.
+
+.. table:: Budget columns
+
+   ============= ==========================================================
+   Column        Contents
+   ============= ==========================================================
+   group         Port or bus name
+   width         Number of ports in the group
+   direction     input or output
+   clock         Clock that the budget refers to
+   max_ps        Latest arrival at an input, or time needed beyond an output
+   min_ps        Earliest arrival at an input, or time held beyond an output
+   mode          func or shift
+   note          Clock period of the clock port, or the value held by case
+                 analysis (``scan_en``)
+   ============= ==========================================================
+
+Delays are in ps, counted from the mean clock arrival at the partition's
+registers. The file is not written if any port lacks a budget, or if the bits
+of one bus have different budgets.

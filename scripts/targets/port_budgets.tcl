@@ -8,72 +8,14 @@ source scripts/targets/flat_load.tcl
 # ----------------------------------------------------------------------
 # Budgets of the partition SDC
 # ----------------------------------------------------------------------
-# The partition's functional SDC is run in an interpreter of its own, in
-# which the constraint commands only record their arguments. get_ports
-# gives back its patterns, so each budget keeps the ports it names. A
-# command missing from both lists stops the check.
-set parser [interp create]
-set recorded {}
-proc record {command args} {
-    lappend ::recorded [list $command $args]
-    return ""
-}
-proc ignore {args} {
-    return ""
-}
-foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_case_analysis} {
-    $parser alias $command record $command
-}
-foreach command {set_driving_cell set_load set_max_transition set_timing_derate
-                 get_clocks get_lib_cells all_inputs all_outputs all_clocks} {
-    $parser alias $command ignore
-}
-$parser alias get_ports concat
-$parser eval [list source $::env(SLICE_SDC)]
-interp delete $parser
+source scripts/handoff/sdc_budgets.tcl
+set constraints [read_sdc_budgets $::env(SLICE_SDC)]
+set period      [dict get $constraints period]
+set held        [dict get $constraints held]
+set clock_ports [dict get $constraints clock_ports]
+set budgets     [dict get $constraints budgets]
+array set uncertainty [dict get $constraints uncertainty]
 
-# Words other than options and their values
-proc plain_words {words} {
-    set plain {}
-    for {set at 0} {$at < [llength $words]} {incr at} {
-        set word [lindex $words $at]
-        if {$word in {-clock -reference_pin -period -waveform -name -from -to}} {
-            incr at
-        } elseif {![string match -* $word] || [string is double -strict $word]} {
-            lappend plain $word
-        }
-    }
-    return $plain
-}
-
-set budgets {}
-set held {}
-set clock_ports {}
-foreach entry $recorded {
-    lassign $entry command words
-    switch $command {
-        create_clock {
-            set period [lindex $words [expr {[lsearch $words -period] + 1}]]
-            lappend clock_ports {*}[lindex [plain_words $words] end]
-        }
-        set_clock_uncertainty {
-            foreach side {setup hold} {
-                if {"-$side" in $words || ("-setup" ni $words && "-hold" ni $words)} {
-                    set uncertainty($side) [lindex [plain_words $words] 0]
-                }
-            }
-        }
-        set_case_analysis {
-            lappend held {*}[lindex [plain_words $words] end]
-        }
-        set_input_delay - set_output_delay {
-            set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
-            set side [expr {"-min" in $words ? "min" : "max"}]
-            lassign [plain_words $words] delay patterns
-            lappend budgets [list $direction $side $delay $patterns]
-        }
-    }
-}
 puts [format "%s: partition period %s ps, uncertainty %s ps setup, %s ps hold, %d budgets" \
     $check_name $period $uncertainty(setup) $uncertainty(hold) [llength $budgets]]
 
