@@ -341,8 +341,10 @@ for each accepted operation and incremented one edge after each
 ``issue_credit`` pulse, which the top registers first.
 ``issue_ready`` is a register loaded from the next cycle's counters. It is
 high only while every slice has at least one credit after the accept and the
-returns of the current cycle, and while the core is out of reset. An accepted
-operation is sent to all four slices at the same edge.
+returns of the current cycle, and while the core is out of reset. A credit
+is counted again from the second to the fourth edge after the cycle in which
+its operation is allocated in the slices. An accepted operation is sent to
+all four slices at the same edge.
 
 7.2 Writeback
 -------------
@@ -359,10 +361,14 @@ but each such port cycle takes a bank from every slice, so the rate falls.
 
 The configuration registers are in the AXI domain. Each change reaches the
 four slices through the same number of core registers, captured first in one
-core register, so the slices change behaviour in the same cycle. A change of
-STEAL_EN, by a write or by an AXI reset, governs the arbitration of every
-slice from the fourth core edge after the ``axi_clk`` edge that changes the
-register at the latest. Two 32-bit
+core register, so the slices change behaviour in the same cycle. A write of
+STEAL_EN governs the arbitration whose grants load at the fourth core edge
+after the edge at which the write completes, at the latest. After an AXI
+reset, the reset value of STEAL_EN governs the arbitration whose grants load
+at the seventh core edge after ``axi_rst_n`` falls, at the latest. A write
+of 1 to COUNTER_CLEAR clears the counters at the second core edge after the
+edge at which the write completes, and an event of the cycle before that
+edge is not counted. Two 32-bit
 counters per slice count the cycles in which ``evt_conflict`` and
 ``evt_steal`` are high. They wrap at 2^32. A core reset clears them, and an
 AXI reset leaves them unchanged.

@@ -19,6 +19,16 @@ package mudlark_rf_model_pkg;
   localparam int MAX_COLLECTORS    = 5;
   localparam int LATENCY_LIMIT     = 11;
 
+  // A credit returns to issue_ready no sooner than RETURN_EARLIEST edges
+  // after the cycle of its allocation, and must be back by RETURN_LATEST.
+  // The design takes three edges.
+  localparam int RETURN_EARLIEST   = 2;
+  localparam int RETURN_LATEST     = 4;
+
+  // The counters clear at the second core edge after the axi_clk edge at
+  // which the write of COUNTER_CLEAR completes
+  localparam int CLEAR_EDGES       = 2;
+
   // Accepted but not yet seen at the operand ports: the credit window
   // covers the top issue register, the slice issue register and the
   // queue, then come the collectors and the slice dispatch register.
@@ -337,17 +347,39 @@ package mudlark_rf_model_pkg;
     local int     oldest_index;
 
     // credits
-    local int     credits;
-    local longint allocation_cycles [$];
+    local int     early_credits;
+    local int     late_credits;
+    local longint early_returns [$];
+    local longint late_returns  [$];
+
+    // scheduled changes
+    local bit     switch_pending;
+    local longint switch_cycle;
+    local bit     switch_value;
+    longint       switch_cycles [$];
+    local bit     clear_pending;
+    local longint clear_cycle;
+    local bit     event_before;
+    local longint event_cycle;
+    int           clears_on_event;
 
     function new(int collectors);
       this.collectors = collectors;
       steal_enable    = 1;
+      clears_on_event = 0;
+      clear_pending   = 0;
       reset();
       clear_counts();
     endfunction
 
-    // Counts survive, because the counters only clear on their own
+    // The members are all values, so a shallow copy is a full one
+    function slice_timing copy();
+      slice_timing twin = new this;
+      return twin;
+    endfunction
+
+    // Counts and a scheduled clear survive, because the counters only
+    // clear on their own
     function void reset();
       queue_op.delete();
       queue_serial.delete();
@@ -355,7 +387,8 @@ package mudlark_rf_model_pkg;
       clean.delete();
       predicted_serial.delete();
       predicted_edge.delete();
-      allocation_cycles.delete();
+      early_returns.delete();
+      late_returns.delete();
       for (int index = 0; index < MAX_COLLECTORS; index++) begin
         busy[index]      = 0;
         for (int slot = 0; slot < SOURCES; slot++) begin
@@ -366,12 +399,43 @@ package mudlark_rf_model_pkg;
       end
       allocate_index  = 0;
       oldest_index    = 0;
-      credits         = QUEUE_DEPTH;
+      early_credits   = QUEUE_DEPTH;
+      late_credits    = QUEUE_DEPTH;
+      switch_pending  = 0;
+      event_before    = 0;
+      event_cycle     = -1;
     endfunction
 
     function void clear_counts();
       conflict_cycles = 0;
       steal_cycles    = 0;
+    endfunction
+
+    // Stealing follows a new value from the given cycle on
+    function void schedule_switch(longint cycle, bit value);
+      switch_pending = 1;
+      switch_cycle   = cycle;
+      switch_value   = value;
+    endfunction
+
+    // Counters cleared at the given edge. An event of the cycle three
+    // edges earlier meets the clear there and is lost.
+    function void schedule_clear(longint clear_edge);
+      clear_pending = 1;
+      clear_cycle   = clear_edge - 2;
+    endfunction
+
+    // First change of stealing from the given cycle on, -1 for none
+    function longint switched_from(longint cycle);
+      foreach (switch_cycles[index])
+        if (switch_cycles[index] >= cycle)
+          return switch_cycles[index];
+      return -1;
+    endfunction
+
+    function bit settled();
+      return idle() && !switch_pending && !clear_pending && predicted_edge.size() == 0
+             && early_credits == QUEUE_DEPTH && late_credits == QUEUE_DEPTH;
     endfunction
 
     // Accepted at edge E0, so it reaches the slice issue register at E1
@@ -440,6 +504,19 @@ package mudlark_rf_model_pkg;
       bit             stole    = 0;
       int             head     = -1;
 
+      // scheduled changes
+      if (switch_pending && cycle >= switch_cycle) begin
+        steal_enable   = switch_value;
+        switch_pending = 0;
+        switch_cycles.push_back(cycle);
+      end
+      if (clear_pending && cycle >= clear_cycle) begin
+        if (event_before && event_cycle == cycle - 1)
+          clears_on_event++;
+        clear_counts();
+        clear_pending = 0;
+      end
+
       // dispatch of the oldest collector
       if (busy[oldest_index] && full(oldest_index, cycle)) begin
         predicted_serial.push_back(held_serial[oldest_index]);
@@ -463,7 +540,8 @@ package mudlark_rf_model_pkg;
           slot_loaded[head][slot]  = cycle + 1;
         end
         allocate_index           = (allocate_index + 1) % collectors;
-        allocation_cycles.push_back(cycle);
+        early_returns.push_back(cycle);
+        late_returns.push_back(cycle);
       end
 
       // older collectors by age, then the head if it may steal
@@ -484,22 +562,56 @@ package mudlark_rf_model_pkg;
 
       conflict_cycles += conflict;
       steal_cycles    += stole;
+      event_before     = conflict || stole;
+      event_cycle      = cycle;
     endfunction
 
-    // Credits after an edge, with the returns of allocations two cycles
-    // before it
-    function bit ready_after(longint at_edge, bit accepted);
-      credits -= accepted;
-      while (allocation_cycles.size() > 0 && allocation_cycles[0] <= at_edge - 2) begin
-        if (allocation_cycles[0] == at_edge - 2)
-          credits++;
-        void'(allocation_cycles.pop_front());
+    // issue_ready after an edge, against the credits with the earliest and
+    // the latest returns. Sets held_low when it is low with an early credit.
+    function string check_ready(longint at_edge, bit accepted, logic ready, output bit held_low);
+      early_credits -= accepted;
+      late_credits  -= accepted;
+      while (early_returns.size() > 0 && early_returns[0] <= at_edge - RETURN_EARLIEST) begin
+        early_credits++;
+        void'(early_returns.pop_front());
       end
-      return credits >= 1;
+      while (late_returns.size() > 0 && late_returns[0] <= at_edge - RETURN_LATEST) begin
+        late_credits++;
+        void'(late_returns.pop_front());
+      end
+      held_low = ready !== 1'b1 && early_credits >= 1;
+      if (ready === 1'b1 && early_credits < 1)
+        return $sformatf("issue_ready is high after edge %0d with no credit left", at_edge);
+      if (ready !== 1'b1 && late_credits >= 1)
+        return $sformatf("issue_ready is low after edge %0d with %0d credits back in every slice", at_edge, late_credits);
+      return "";
     endfunction
 
-    function int credit_count();
-      return credits;
+    // Dispatch seen at the operand ports after an edge (serial -1 for none)
+    function string observe(longint seen, int serial, output bit matched);
+      matched = 0;
+      if (predicted_edge.size() > 0 && predicted_edge[0] < seen) begin
+        string problem = $sformatf("serial %0d was due at the operand ports after edge %0d and has not come",
+                                   predicted_serial[0], predicted_edge[0]);
+        void'(predicted_edge.pop_front());
+        void'(predicted_serial.pop_front());
+        return problem;
+      end
+      if (predicted_edge.size() > 0 && predicted_edge[0] == seen) begin
+        int due = predicted_serial[0];
+        void'(predicted_edge.pop_front());
+        void'(predicted_serial.pop_front());
+        if (serial < 0)
+          return $sformatf("serial %0d was due at the operand ports after edge %0d, none came", due, seen);
+        if (serial != due)
+          return $sformatf("serial %0d came after edge %0d, the slice model gives serial %0d", serial, seen, due);
+        matched = 1;
+        return "";
+      end
+      if (serial >= 0)
+        return $sformatf("serial %0d came after edge %0d, the slice model gives edge %0d",
+                         serial, seen, predicted_edge.size() > 0 ? predicted_edge[0] : -1);
+      return "";
     endfunction
   endclass
 

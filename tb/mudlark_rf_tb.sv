@@ -121,9 +121,16 @@ module mudlark_rf_tb;
   localparam int  SILENCE_LIMIT  = 2000;
   localparam int  AXI_TIMEOUT    = 64;
   localparam int  BITS_PER_OP    = 768;
+  localparam int  MODEL_LIMIT    = 64;
+
+  // A change of STEAL_EN governs the arbitration of the cycle that ends at
+  // the fourth core edge after the axi_clk edge that changes it, or an
+  // earlier one. An AXI reset changes it at one of its first three edges.
+  localparam int  STEAL_LAST     = 3;
+  localparam int  AXI_RESET_LAST = 4;
 
   typedef enum int {OP_NONE, OP_STREAM, OP_CONFLICT, OP_FREE, OP_ANY, OP_MIXED} op_style_t;
-  typedef enum int {WB_NONE, WB_PRELOAD, WB_PAIRED, WB_RANDOM, WB_ONE_PORT, WB_STALL, WB_MIXED} wb_style_t;
+  typedef enum int {WB_NONE, WB_PRELOAD, WB_PAIRED, WB_RANDOM, WB_ONE_PORT, WB_STALL, WB_MIXED, WB_SKEWED} wb_style_t;
   typedef enum int {TOGETHER, ADDRESS_FIRST, DATA_FIRST} write_order_t;
 
   string          test_name;
@@ -133,9 +140,11 @@ module mudlark_rf_tb;
   real            sample_ns;
 
   random_source      random;
+  random_source      traffic;
   register_file      registers;
   slice_scoreboard   boards [SLICES];
   slice_timing       timing;
+  slice_timing       models [$];
   register_map       map;
 
   int             errors;
@@ -222,6 +231,18 @@ module mudlark_rf_tb;
   int             protect_warp;
   int             protect_register;
 
+  // Results skewed over the ports
+  int             skew_count;
+  bit             skew_valid    [SLICES];
+  int             skew_warp     [SLICES];
+  int             skew_register [SLICES];
+
+  // Row written once a serial has dispatched
+  int             follow_serial;
+  bit             follow_armed;
+  int             follow_warp;
+  int             follow_register;
+
   // Core reset probe
   bit             reset_probe;
   bit             probe_saw_reset;
@@ -241,7 +262,6 @@ module mudlark_rf_tb;
   bit             steal_model;
   bit             last_rf_ready;
   bit             ready_checks;
-  int             full_credit_run;
   longint         ready_held_low;
   longint         exact_checks;
   longint         exact_dispatches;
@@ -273,6 +293,19 @@ module mudlark_rf_tb;
   int             history_warp     [$];
   int             history_register [$];
 
+  // AXI writes seen at the pins
+  bit             write_address_seen;
+  bit             write_data_seen;
+  logic [7:0]     write_address_pin;
+  logic [31:0]    write_data_pin;
+  logic [3:0]     write_strobe_pin;
+  bit             steal_register;
+  bit             axi_reset_seen;
+  longint         steal_change_edge;
+
+  // Dispatch edges by serial, for directed cases
+  longint         dispatch_edge [int];
+
   bit             previous_bvalid;
   bit             previous_bready;
   logic [1:0]     previous_bresp;
@@ -289,8 +322,8 @@ module mudlark_rf_tb;
 
   // Three sources in three banks
   function automatic op_t stream_op();
-    int warp    = random.below(WARPS);
-    int missing = random.below(BANKS);
+    int warp    = traffic.below(WARPS);
+    int missing = traffic.below(BANKS);
     int banks     [SOURCES];
     int registers [SOURCES];
     bit valid     [SOURCES];
@@ -299,32 +332,34 @@ module mudlark_rf_tb;
       if (bank != missing)
         banks[count++] = bank;
     for (int slot = SOURCES - 1; slot > 0; slot--) begin
-      int other = random.below(slot + 1);
+      int other = traffic.below(slot + 1);
       int swap  = banks[slot];
       banks[slot]  = banks[other];
       banks[other] = swap;
     end
     for (int slot = 0; slot < SOURCES; slot++) begin
-      registers[slot] = register_in_bank(warp, banks[slot], random.below(8));
+      registers[slot] = register_in_bank(warp, banks[slot], traffic.below(8));
       valid[slot]     = 1;
     end
-    return make_op(warp, registers, valid, 42'(random.next()));
+    return make_op(warp, registers, valid, 42'(traffic.next()));
   endfunction
 
   // Three sources in any bank
   function automatic op_t conflict_op();
     int registers [SOURCES];
     bit valid     [SOURCES];
+    int warp;
     for (int slot = 0; slot < SOURCES; slot++) begin
-      registers[slot] = random.below(REGISTERS);
+      registers[slot] = traffic.below(REGISTERS);
       valid[slot]     = 1;
     end
-    return make_op(random.below(WARPS), registers, valid, 42'(random.next()));
+    warp = traffic.below(WARPS);
+    return make_op(warp, registers, valid, 42'(traffic.next()));
   endfunction
 
   // Conflict-free, zero to three slots, repeats allowed
   function automatic op_t free_op(int count);
-    int warp = random.below(WARPS);
+    int warp = traffic.below(WARPS);
     int banks     [BANKS];
     int distinct  [SOURCES];
     int registers [SOURCES];
@@ -333,51 +368,51 @@ module mudlark_rf_tb;
     for (int bank = 0; bank < BANKS; bank++)
       banks[bank] = bank;
     for (int bank = BANKS - 1; bank > 0; bank--) begin
-      int other = random.below(bank + 1);
+      int other = traffic.below(bank + 1);
       int swap  = banks[bank];
       banks[bank]  = banks[other];
       banks[other] = swap;
     end
-    names = (count == 0) ? 0 : 1 + random.below(count);
+    names = (count == 0) ? 0 : 1 + traffic.below(count);
     for (int index = 0; index < SOURCES; index++)
-      distinct[index] = register_in_bank(warp, banks[index], random.below(8));
+      distinct[index] = register_in_bank(warp, banks[index], traffic.below(8));
     for (int slot = 0; slot < SOURCES; slot++) begin
-      registers[slot] = random.below(REGISTERS);
+      registers[slot] = traffic.below(REGISTERS);
       valid[slot]     = 0;
     end
     for (int placed = 0; placed < count; placed++) begin
       int slot;
       do
-        slot = random.below(SOURCES);
+        slot = traffic.below(SOURCES);
       while (valid[slot]);
       valid[slot]     = 1;
-      registers[slot] = distinct[placed < names ? placed : random.below(names)];
+      registers[slot] = distinct[placed < names ? placed : traffic.below(names)];
     end
-    return make_op(warp, registers, valid, 42'(random.next()));
+    return make_op(warp, registers, valid, 42'(traffic.next()));
   endfunction
 
   // Any slots over a few registers
   function automatic op_t any_op();
-    int warp = random.below(WARPS);
+    int warp = traffic.below(WARPS);
     int pool [4];
     int registers [SOURCES];
     bit valid     [SOURCES];
     for (int index = 0; index < 4; index++)
-      pool[index] = random.below(REGISTERS);
+      pool[index] = traffic.below(REGISTERS);
     for (int slot = 0; slot < SOURCES; slot++) begin
-      registers[slot] = pool[random.below(4)];
-      valid[slot]     = random.chance(70);
+      registers[slot] = pool[traffic.below(4)];
+      valid[slot]     = traffic.chance(70);
     end
-    return make_op(warp, registers, valid, 42'(random.next()));
+    return make_op(warp, registers, valid, 42'(traffic.next()));
   endfunction
 
   function automatic op_t next_op(output bit bounded, output bit [BANKS-1:0] free);
     op_style_t style = op_style;
     op_t       op;
     if (style == OP_MIXED)
-      style = op_style_t'(OP_STREAM + random.below(4));
-    if ((style == OP_FREE || style == OP_ANY) && burst_left == 0 && random.chance(3))
-      burst_left = 8 + random.below(24);
+      style = op_style_t'(OP_STREAM + traffic.below(4));
+    if ((style == OP_FREE || style == OP_ANY) && burst_left == 0 && traffic.chance(3))
+      burst_left = 8 + traffic.below(24);
     if (burst_left > 0 && (style == OP_FREE || style == OP_ANY)) begin
       burst_left--;
       op = free_op(0);
@@ -385,7 +420,7 @@ module mudlark_rf_tb;
       case (style)
         OP_STREAM:   op = stream_op();
         OP_CONFLICT: op = conflict_op();
-        OP_FREE:     op = free_op(random.below(SOURCES + 1));
+        OP_FREE:     op = free_op(traffic.below(SOURCES + 1));
         default:     op = any_op();
       endcase
     end
@@ -401,7 +436,7 @@ module mudlark_rf_tb;
   function automatic int random_register_in(int warp, int bank);
     int register_number;
     do
-      register_number = register_in_bank(warp, bank, random.below(8));
+      register_number = register_in_bank(warp, bank, traffic.below(8));
     while (protect_row && warp == protect_warp && register_number == protect_register);
     return register_number;
   endfunction
@@ -410,12 +445,12 @@ module mudlark_rf_tb;
     wb_valid[port] = 1'b1;
     wb_warp[port]  = 4'(warp);
     wb_reg[port]   = 5'(register_number);
-    wb_data[port]  = random.row();
+    wb_data[port]  = traffic.row();
   endfunction
 
   // Same row on all four ports
   function automatic void write_all_ports(int bank);
-    int warp            = random.below(WARPS);
+    int warp            = traffic.below(WARPS);
     int register_number = random_register_in(warp, bank);
     for (int port = 0; port < SLICES; port++)
       write_port(port, warp, register_number);
@@ -424,17 +459,17 @@ module mudlark_rf_tb;
   function automatic int pick_bank(bit [BANKS-1:0] banks);
     int bank;
     if (banks == '0)
-      return random.below(BANKS);
+      return traffic.below(BANKS);
     do
-      bank = random.below(BANKS);
+      bank = traffic.below(BANKS);
     while (!banks[bank]);
     return bank;
   endfunction
 
   function automatic void write_each_port(int percent, bit [BANKS-1:0] banks);
     for (int port = 0; port < SLICES; port++)
-      if (random.chance(percent)) begin
-        int warp = random.below(WARPS);
+      if (traffic.chance(percent)) begin
+        int warp = traffic.below(WARPS);
         write_port(port, warp, random_register_in(warp, pick_bank(banks)));
       end
   endfunction
@@ -443,9 +478,9 @@ module mudlark_rf_tb;
     wb_style_t style = wb_style;
     for (int port = 0; port < SLICES; port++) begin
       wb_valid[port] = 1'b0;
-      wb_warp[port]  = 4'(random.next());
-      wb_reg[port]   = 5'(random.next());
-      wb_data[port]  = random.row();
+      wb_warp[port]  = 4'(traffic.next());
+      wb_reg[port]   = 5'(traffic.next());
+      wb_data[port]  = traffic.row();
     end
 
     if (reset_probe) begin
@@ -460,8 +495,15 @@ module mudlark_rf_tb;
       return;
     end
 
+    if (follow_armed) begin
+      for (int port = 0; port < SLICES; port++)
+        write_port(port, follow_warp, follow_register);
+      follow_armed = 0;
+      return;
+    end
+
     if (style == WB_MIXED)
-      style = wb_style_t'(WB_PAIRED + random.below(4));
+      style = wb_style_t'(WB_PAIRED + traffic.below(4));
 
     case (style)
       WB_PRELOAD: begin
@@ -473,37 +515,55 @@ module mudlark_rf_tb;
         end
       end
       WB_PAIRED: begin
-        if (random.chance(wb_percent))
-          write_all_ports(will_accept ? pick_bank(op_current_free) : random.below(BANKS));
+        if (traffic.chance(wb_percent))
+          write_all_ports(will_accept ? pick_bank(op_current_free) : traffic.below(BANKS));
       end
       WB_RANDOM: begin
-        if (random.chance(wb_percent)) begin
-          if (random.chance(75))
-            write_all_ports(random.below(BANKS));
+        if (traffic.chance(wb_percent)) begin
+          if (traffic.chance(75))
+            write_all_ports(traffic.below(BANKS));
           else
             write_each_port(50, '1);
         end
       end
       WB_ONE_PORT: begin
-        if (random.chance(wb_percent)) begin
-          int warp = random.below(WARPS);
-          write_port(wb_port, warp, random_register_in(warp, random.below(BANKS)));
+        if (traffic.chance(wb_percent)) begin
+          int warp = traffic.below(WARPS);
+          write_port(wb_port, warp, random_register_in(warp, traffic.below(BANKS)));
         end
       end
       WB_STALL: begin
         if (freeze_left > 0) begin
           freeze_left--;
           for (int port = 0; port < SLICES; port++) begin
-            int warp = random.below(WARPS);
+            int warp = traffic.below(WARPS);
             write_port(port, warp, random_register_in(warp, port));
           end
         end else begin
-          if (random.chance(1))
-            freeze_left = 20 + random.below(30);
-          if (random.chance(10))
-            hot_banks = 4'(1 + random.below(14));
+          if (traffic.chance(1))
+            freeze_left = 20 + traffic.below(30);
+          if (traffic.chance(10))
+            hot_banks = 4'(1 + traffic.below(14));
           write_each_port(90, hot_banks);
         end
+      end
+      // Port N returns each result N cycles after port 0, and the
+      // results take the banks in turn
+      WB_SKEWED: begin
+        for (int port = SLICES - 1; port > 0; port--) begin
+          skew_valid[port]    = skew_valid[port - 1];
+          skew_warp[port]     = skew_warp[port - 1];
+          skew_register[port] = skew_register[port - 1];
+        end
+        skew_valid[0] = traffic.chance(wb_percent);
+        if (skew_valid[0]) begin
+          skew_warp[0]     = traffic.below(WARPS);
+          skew_register[0] = random_register_in(skew_warp[0], skew_count % BANKS);
+          skew_count++;
+        end
+        for (int port = 0; port < SLICES; port++)
+          if (skew_valid[port])
+            write_port(port, skew_warp[port], skew_register[port]);
       end
       default: ;
     endcase
@@ -530,10 +590,10 @@ module mudlark_rf_tb;
       op_offered         = 1;
     end
     issue_valid = op_offered;
-    issue_op    = op_offered ? op_current : 64'(random.next());
+    issue_op    = op_offered ? op_current : 64'(traffic.next());
     for (int port = 0; port < SLICES; port++) begin
       wb_valid[port] = 1'b0;
-      wb_data[port]  = random.row();
+      wb_data[port]  = traffic.row();
       if (write)
         write_port(port, warp, register_number);
     end
@@ -554,7 +614,7 @@ module mudlark_rf_tb;
           op_current_bounded = 0;
           op_current_free    = ~op_banks(op_current);
           op_offered         = 1;
-        end else if (ops_left > 0 && op_style != OP_NONE && random.chance(issue_percent)) begin
+        end else if (ops_left > 0 && op_style != OP_NONE && traffic.chance(issue_percent)) begin
           op_current = next_op(op_current_bounded, op_current_free);
           ops_left--;
           op_offered = 1;
@@ -562,11 +622,167 @@ module mudlark_rf_tb;
       end
 
       issue_valid = op_offered;
-      issue_op    = op_offered ? op_current : 64'(random.next());
+      issue_op    = op_offered ? op_current : 64'(traffic.next());
       will_accept = op_offered && issue_ready === 1'b1;
       drive_writebacks(will_accept);
     end
   end
+
+  // ====================================================================
+  // Slice models
+  // ====================================================================
+
+  // A change of STEAL_EN in traffic may take effect in any cycle of a
+  // window, so a copy of the model is kept for each of those cycles and
+  // the outputs drop every copy that they contradict.
+  function automatic void restart_models();
+    models.delete();
+    models.push_back(timing);
+    timing.reset();
+    timing.steal_enable = steal_model;
+  endfunction
+
+  function automatic void branch_models(longint first, longint last, bit value);
+    slice_timing branches [$];
+    if (first <= edge_number)
+      first = edge_number + 1;
+    foreach (models[index])
+      for (longint cycle = first; cycle <= last; cycle++) begin
+        slice_timing twin = models[index].copy();
+        twin.schedule_switch(cycle, value);
+        branches.push_back(twin);
+      end
+    models = branches;
+    timing = models[0];
+    if (models.size() > MODEL_LIMIT)
+      fail($sformatf("%0d slice models in use, limit %0d", models.size(), MODEL_LIMIT));
+  endfunction
+
+  // Keeps the models without a problem. When none is left, the first
+  // problem is an error and the first model goes on alone.
+  function automatic void prune_models(string problems [$]);
+    slice_timing kept [$];
+    foreach (models[index])
+      if (problems[index] == "")
+        kept.push_back(models[index]);
+    if (kept.size() == 0) begin
+      fail(problems[0]);
+      kept.push_back(models[0]);
+    end
+    models = kept;
+    timing = models[0];
+  endfunction
+
+  function automatic bit count_matches(bit steals, logic [31:0] value);
+    slice_timing kept [$];
+    foreach (models[index])
+      if (value === 32'(steals ? models[index].steal_cycles : models[index].conflict_cycles))
+        kept.push_back(models[index]);
+    if (kept.size() == 0)
+      return 0;
+    models = kept;
+    timing = models[0];
+    return 1;
+  endfunction
+
+  // Copies that have come to the same state are merged once idle
+  function automatic void merge_models();
+    slice_timing kept [$];
+    foreach (models[index])
+      if (!models[index].settled())
+        return;
+    foreach (models[index]) begin
+      bit same = 0;
+      foreach (kept[other])
+        if (kept[other].steal_enable == models[index].steal_enable
+            && kept[other].conflict_cycles == models[index].conflict_cycles
+            && kept[other].steal_cycles == models[index].steal_cycles)
+          same = 1;
+      if (!same)
+        kept.push_back(models[index]);
+    end
+    models = kept;
+    timing = models[0];
+  endfunction
+
+  // Cycles in which the surviving models take a change of STEAL_EN, as
+  // edges after the given one
+  function automatic void report_switch(string where, longint from_edge);
+    longint earliest = -1;
+    longint latest   = -1;
+    foreach (models[index]) begin
+      longint at = models[index].switched_from(from_edge) - from_edge;
+      if (at < 0) begin
+        fail($sformatf("%s: the slice model took no change of STEAL_EN", where));
+        return;
+      end
+      if (earliest < 0 || at < earliest)
+        earliest = at;
+      if (at > latest)
+        latest = at;
+    end
+    if (earliest == latest)
+      $display("%s: STEAL_EN governs the arbitration from the cycle after edge %0d", where, earliest);
+    else
+      $display("%s: STEAL_EN governs the arbitration from the cycle after edge %0d to %0d", where, earliest, latest);
+  endfunction
+
+  function automatic void change_steal(longint first, longint last, bit value);
+    steal_register    = value;
+    steal_model       = value;
+    steal_change_edge = first;
+    if (exact_on)
+      branch_models(first, last, value);
+  endfunction
+
+  function automatic void clear_models(longint clear_edge);
+    foreach (models[index])
+      if (exact_on)
+        models[index].schedule_clear(clear_edge);
+      else
+        models[index].clear_counts();
+  endfunction
+
+  // Writes of CONTROL and COUNTER_CLEAR and AXI resets, seen at the pins
+  // before an axi_clk edge. A write completes at the next axi_clk edge
+  // after both halves are held.
+  function automatic void track_axi_writes();
+    if (axi_rst_n === 1'b0) begin
+      if (!axi_reset_seen && steal_register != CONTROL_RESET[0])
+        change_steal(edge_number, edge_number + AXI_RESET_LAST + STEAL_LAST, CONTROL_RESET[0]);
+      axi_reset_seen     = 1;
+      write_address_seen = 0;
+      write_data_seen    = 0;
+      return;
+    end
+    axi_reset_seen = 0;
+
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+      write_address_seen = 1;
+      write_address_pin  = axi_awaddr;
+    end
+    if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+      write_data_seen  = 1;
+      write_data_pin   = axi_wdata;
+      write_strobe_pin = axi_wstrb;
+    end
+    if (write_address_seen && write_data_seen) begin
+      longint complete = edge_number + 2;
+      write_address_seen = 0;
+      write_data_seen    = 0;
+      if (write_strobe_pin[0]) begin
+        case ({write_address_pin[7:2], 2'b00})
+          ADDRESS_CONTROL:
+            if (write_data_pin[0] != steal_register)
+              change_steal(complete, complete + STEAL_LAST, write_data_pin[0]);
+          ADDRESS_COUNTER_CLEAR:
+            if (write_data_pin[0])
+              clear_models(complete + CLEAR_EDGES);
+          default: ;
+        endcase
+      end
+    end
+  endfunction
 
   // ====================================================================
   // Monitor, just before each rising edge of clk
@@ -649,9 +865,8 @@ module mudlark_rf_tb;
       for (int slice = 0; slice < SLICES; slice++)
         boards[slice].clear();
       skipping = 0;
-      timing.reset();
+      restart_models();
       timing.clear_counts();
-      timing.steal_enable = steal_model;
       exact_on            = exact_wanted;
       counters_tracked    = exact_wanted;
       ready_checks        = 0;
@@ -661,30 +876,26 @@ module mudlark_rf_tb;
     end
   endfunction
 
-  // The credit model counts each return at the earliest edge it can, so
-  // it never holds fewer credits than the design. issue_ready is checked
-  // against it in one direction only, and must be high once every credit
-  // has been back for a few cycles.
+  // issue_ready must be low without a credit counted at the earliest
+  // return, and high with one counted at the latest
   function automatic void check_issue_ready();
-    bit credit;
+    string problems [$];
     if (!exact_on) begin
       ready_checks = 0;
       return;
     end
     if (!ready_checks) begin
-      ready_checks    = 1;
-      full_credit_run = 0;
+      ready_checks = 1;
       return;
     end
-    credit = timing.ready_after(edge_number - 1, accepted_before);
+    foreach (models[index]) begin
+      bit held_low;
+      problems.push_back(models[index].check_ready(edge_number - 1, accepted_before, issue_ready, held_low));
+      if (index == 0 && held_low)
+        ready_held_low++;
+    end
     exact_checks++;
-    if (issue_ready === 1'b1 && !credit)
-      fail($sformatf("issue_ready is high after edge %0d with no credit left", edge_number - 1));
-    if (issue_ready !== 1'b1 && credit)
-      ready_held_low++;
-    full_credit_run = (timing.credit_count() == QUEUE_DEPTH) ? full_credit_run + 1 : 0;
-    if (full_credit_run > 3 && issue_ready !== 1'b1)
-      fail($sformatf("issue_ready is low after edge %0d with every credit returned", edge_number - 1));
+    prune_models(problems);
   endfunction
 
   function automatic void observe_dispatches();
@@ -714,6 +925,10 @@ module mudlark_rf_tb;
         end
         if (measuring)
           measured_edges[slice].push_back(seen);
+        if (entry != null && slice == 0)
+          dispatch_edge[entry.serial] = seen;
+        if (entry != null && slice == 0 && entry.serial == follow_serial)
+          follow_armed = 1;
         ever_dispatched    = 1;
         have_last[slice]   = 1;
         last_op[slice]     = opnd_op[slice];
@@ -724,26 +939,18 @@ module mudlark_rf_tb;
 
     if (!exact_on)
       return;
-    if (timing.predicted_edge.size() > 0 && timing.predicted_edge[0] < seen) begin
-      fail($sformatf("serial %0d was due at the operand ports after edge %0d and has not come",
-                     timing.predicted_serial[0], timing.predicted_edge[0]));
-      void'(timing.predicted_edge.pop_front());
-      void'(timing.predicted_serial.pop_front());
-    end
-    if (timing.predicted_edge.size() > 0 && timing.predicted_edge[0] == seen) begin
-      int due = timing.predicted_serial[0];
-      void'(timing.predicted_edge.pop_front());
-      void'(timing.predicted_serial.pop_front());
-      if (first == null)
-        fail($sformatf("serial %0d was due at the operand ports after edge %0d, none came", due, seen));
-      else if (first.serial != due)
-        fail($sformatf("serial %0d came after edge %0d, the slice model gives serial %0d", first.serial, seen, due));
-      else
+    begin
+      string problems [$];
+      bit    matched_first = 0;
+      foreach (models[index]) begin
+        bit matched;
+        problems.push_back(models[index].observe(seen, first == null ? -1 : first.serial, matched));
+        if (index == 0)
+          matched_first = matched;
+      end
+      prune_models(problems);
+      if (matched_first)
         exact_dispatches++;
-    end else if (first != null) begin
-      fail($sformatf("serial %0d came after edge %0d (latency %0d), the slice model gives edge %0d",
-                     first.serial, seen, seen - first.accept_edge,
-                     timing.predicted_edge.size() > 0 ? timing.predicted_edge[0] : -1));
     end
   endfunction
 
@@ -792,7 +999,8 @@ module mudlark_rf_tb;
     for (int slice = 0; slice < SLICES; slice++)
       boards[slice].accept(issue_op, int'(accepted_total), edge_number, op_current_bounded && bounded_ops && !skipping, registers);
     if (exact_on)
-      timing.arrive(issue_op, int'(accepted_total), edge_number + 1);
+      foreach (models[index])
+        models[index].arrive(issue_op, int'(accepted_total), edge_number + 1);
     else if (!slices_idle())
       counters_tracked = 0;
     op_taken         = 1;
@@ -807,9 +1015,8 @@ module mudlark_rf_tb;
       exact_on = 0;
     end else if (!exact_on && armed && rf_ready === 1'b1 && rst_n === 1'b1 && !skipping
                  && !accepted && slices_idle() && edge_number - last_accept_edge > 8) begin
-      timing.reset();
-      timing.steal_enable = steal_model;
-      exact_on            = 1;
+      restart_models();
+      exact_on = 1;
     end
   endfunction
 
@@ -853,6 +1060,8 @@ module mudlark_rf_tb;
     if (axi_clk === 1'b0) begin
       axi_edge_number++;
       check_axi();
+      if (axi_armed)
+        track_axi_writes();
     end
 
     check_known();
@@ -867,8 +1076,12 @@ module mudlark_rf_tb;
     reserve  = take_writebacks();
     accepted = take_issue();
     manage_exact(accepted);
-    if (exact_on)
-      timing.step(edge_number + 1, reserve);
+    if (exact_on) begin
+      foreach (models[index])
+        models[index].step(edge_number + 1, reserve);
+      if (models.size() > 1)
+        merge_models();
+    end
     accepted_before = accepted;
     last_rf_ready   = rf_ready === 1'b1;
 
@@ -990,7 +1203,9 @@ module mudlark_rf_tb;
   // AXI master
   // ====================================================================
 
-  // Drive and sample points of an axi_clk edge
+  // Drive and sample points of an axi_clk edge. The tasks return after
+  // the monitor, as wait_edges does, so that the test goes on at the same
+  // point in every simulator.
   task automatic axi_drive_point();
     do
       @(negedge clk);
@@ -1058,6 +1273,7 @@ module mudlark_rf_tb;
     end
     axi_drive_point();
     axi_bready = 1'b0;
+    @(sampled);
   endtask
 
   task automatic axi_read(logic [7:0] address, int ready_delay, output logic [31:0] data, output logic [1:0] response);
@@ -1105,6 +1321,7 @@ module mudlark_rf_tb;
     end
     axi_drive_point();
     axi_rready = 1'b0;
+    @(sampled);
   endtask
 
   // Register reads against the map
@@ -1121,12 +1338,16 @@ module mudlark_rf_tb;
     if (response !== expected_response)
       fail($sformatf("%s: read of %h gave response %0d, expected %0d", where, address, response, expected_response));
     if (counter) begin
-      if (core_in_reset)
+      if (core_in_reset) begin
         expected = '0;
-      else if (counters_tracked)
-        expected = 32'(steals ? timing.steal_cycles : timing.conflict_cycles);
-      else
+      end else if (counters_tracked) begin
+        if (!count_matches(steals, data))
+          fail($sformatf("%s: read of %h gave %0d, the slice model %0d", where, address, data,
+                         steals ? timing.steal_cycles : timing.conflict_cycles));
         return;
+      end else begin
+        return;
+      end
     end
     if (data !== expected)
       fail($sformatf("%s: read of %h gave %h, expected %h", where, address, data, expected));
@@ -1136,12 +1357,14 @@ module mudlark_rf_tb;
     logic [1:0] response;
     logic [1:0] expected;
     bit         clear;
-    axi_write(address, data, strobes, order, random.below(3), random.below(3), response);
+    int         gap;
+    int         ready_delay;
+    gap         = random.below(3);
+    ready_delay = random.below(3);
+    axi_write(address, data, strobes, order, gap, ready_delay, response);
     expected = map.write(address, data, strobes, clear);
     if (response !== expected)
       fail($sformatf("%s: write of %h to %h gave response %0d, expected %0d", where, data, address, response, expected));
-    if (clear)
-      timing.clear_counts();
   endtask
 
   // Counters at idle
@@ -1158,7 +1381,7 @@ module mudlark_rf_tb;
         fail($sformatf("%s: slice %0d counts %0d conflicts and %0d steals, slice 0 counts %0d and %0d",
                        where, slice, data[2 * slice], data[2 * slice + 1], data[0], data[1]));
     if (counters_tracked) begin
-      if (data[0] !== 32'(timing.conflict_cycles) || data[1] !== 32'(timing.steal_cycles))
+      if (!count_matches(0, data[0]) || !count_matches(1, data[1]))
         fail($sformatf("%s: counters give %0d conflict and %0d steal cycles, the slice model %0d and %0d",
                        where, data[0], data[1], timing.conflict_cycles, timing.steal_cycles));
     end else begin
@@ -1187,7 +1410,8 @@ module mudlark_rf_tb;
     wait_edges(8);
     if (exact_on || exact_wanted)
       counters_tracked = 1;
-    timing.clear_counts();
+    foreach (models[index])
+      models[index].clear_counts();
   endtask
 
   // The configuration only changes while the slices are idle, because the
@@ -1197,9 +1421,10 @@ module mudlark_rf_tb;
     exact_wanted = 0;
     check_write(ADDRESS_CONTROL, {31'd0, enable}, 4'hF, write_order_t'(random.below(3)), where);
     wait_edges(12);
-    steal_model         = enable;
-    timing.steal_enable = enable;
-    exact_wanted        = 1;
+    steal_model = enable;
+    foreach (models[index])
+      models[index].steal_enable = enable;
+    exact_wanted = 1;
     wait_edges(12);
   endtask
 
@@ -1289,8 +1514,29 @@ module mudlark_rf_tb;
     measured_stream(OP_CONFLICT, WB_RANDOM, 2500, 60, 0, "conflict", total, least);
     check_counters("conflict");
     $display("FIGURE conflict_operand_bits_per_cycle %0.1f", total);
+    clear_in_traffic(4, "clear in traffic");
     known_conflicts(1, 40);
     known_conflicts(0, 40);
+  endtask
+
+  // COUNTER_CLEAR written while conflicting traffic runs, with the counts
+  // compared exactly. The clear must win over the event it meets.
+  task automatic clear_in_traffic(int count, string where);
+    int earlier = timing.clears_on_event;
+    for (int index = 0; index < count; index++) begin
+      start_traffic(OP_CONFLICT, WB_RANDOM, 100000, 100, 40, 0);
+      wait_edges(60 + random.below(40));
+      check_write(ADDRESS_COUNTER_CLEAR, 32'h1, 4'hF, write_order_t'(random.below(3)), where);
+      wait_edges(30 + random.below(30));
+      stop_traffic();
+      wait_idle(where);
+      if (!exact_on || !counters_tracked)
+        fail($sformatf("%s: the counters are not followed by the slice model", where));
+      check_counters($sformatf("%s %0d", where, index));
+    end
+    $display("%s: %0d of %0d clears met an event in their cycle", where, timing.clears_on_event - earlier, count);
+    if (timing.clears_on_event == earlier)
+      fail($sformatf("%s: no clear met an event in its cycle, so the case is not tested", where));
   endtask
 
   task automatic test_no_steal();
@@ -1366,11 +1612,13 @@ module mudlark_rf_tb;
       int warp  = random.below(WARPS);
       int bank  = random.below(BANKS);
       int high  = random.below(8);
+      int other_bank;
       int registers [SOURCES];
       bit valid     [SOURCES];
       registers[0] = register_in_bank(warp, bank, high);
       registers[1] = register_in_bank(warp, bank, high + 1 + random.below(7));
-      registers[2] = register_in_bank(warp, (bank + 1 + random.below(3)) & 3, random.below(8));
+      other_bank   = (bank + 1 + random.below(3)) & 3;
+      registers[2] = register_in_bank(warp, other_bank, random.below(8));
       valid        = '{1, 1, 1};
       directed_ops.push_back(make_op(warp, registers, valid, 42'(random.next())));
       wait_edges(16);
@@ -1393,7 +1641,55 @@ module mudlark_rf_tb;
     hazards(60, "hazards, stealing off");
     set_steal(1, "hazards, stealing on");
     hazards(60, "hazards, stealing on");
+    order_case("order");
     print_latency();
+  endtask
+
+  // A reads r0, r4 and r8 of warp 0, all in bank 0, which writebacks of
+  // other warps hold for six cycles from its issue. B follows one edge
+  // later without sources and must wait for A. r8 is written only after
+  // B has dispatched, so A must show the older row.
+  task automatic order_case(string where);
+    int  registers [SOURCES] = '{0, 4, 8};
+    bit  valid     [SOURCES] = '{1, 1, 1};
+    bit  none      [SOURCES] = '{0, 0, 0};
+    bit  first_only [SOURCES] = '{1, 0, 0};
+    int  again     [SOURCES] = '{8, 0, 0};
+    op_t first;
+    op_t second;
+    int  first_serial;
+
+    first  = make_op(0, registers, valid, 42'(random.next()));
+    second = make_op(0, registers, none, 42'(random.next()));
+    wait_idle(where);
+    first_serial    = int'(accepted_total) + 1;
+    follow_serial   = first_serial + 1;
+    follow_warp     = 0;
+    follow_register = 8;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      int warp = 1 + random.below(WARPS - 1);
+      script_cycle(cycle < 2, cycle == 0 ? first : second, cycle < 6, warp, register_in_bank(warp, 0, random.below(8)));
+    end
+    wait_idle(where);
+    follow_serial = -1;
+
+    // B was accepted at the last accept edge, A one edge before
+    if (!dispatch_edge.exists(first_serial) || !dispatch_edge.exists(first_serial + 1)) begin
+      fail($sformatf("%s: A or B did not dispatch", where));
+    end else begin
+      longint latency = dispatch_edge[first_serial] - (last_accept_edge - 1);
+      if (dispatch_edge[first_serial + 1] <= dispatch_edge[first_serial])
+        fail($sformatf("%s: B came after edge %0d, before A after edge %0d", where,
+                       dispatch_edge[first_serial + 1], dispatch_edge[first_serial]));
+      if (latency <= 7)
+        fail($sformatf("%s: A came %0d edges after its issue, so the writebacks did not delay it", where, latency));
+      $display("%s: A at the operand ports %0d edges after its issue, B %0d edges after A", where,
+               latency, dispatch_edge[first_serial + 1] - dispatch_edge[first_serial]);
+    end
+
+    // r8 again, after the late write
+    directed_ops.push_back(make_op(0, again, first_only, 42'(random.next())));
+    wait_idle(where);
   endtask
 
   task automatic test_one_port();
@@ -1409,6 +1705,16 @@ module mudlark_rf_tb;
     measured_stream(OP_MIXED, WB_ONE_PORT, 600, 70, 0, "one port", total, least);
     check_counters("one port");
     $display("FIGURE one_port_operand_bits_per_cycle %0.1f", total);
+
+    // quarters of a result on successive cycles, one result every other
+    // cycle on average
+    skew_count = 0;
+    for (int port = 0; port < SLICES; port++)
+      skew_valid[port] = 0;
+    clear_counters("skewed returns");
+    measured_stream(OP_STREAM, WB_SKEWED, 600, 50, 0, "skewed returns", total, least);
+    check_counters("skewed returns");
+    $display("FIGURE skewed_operand_bits_per_cycle %0.1f", total);
   endtask
 
   task automatic test_stall();
@@ -1496,7 +1802,9 @@ module mudlark_rf_tb;
   // CONTROL to 1, which the slices follow, so steals are counted and, with
   // four collectors, the stream speeds up from 0.8 to one operation per
   // cycle. It carries no writebacks, which would meet a backlogged queue in
-  // its banks and blur the two rates.
+  // its banks and blur the two rates. The slice model follows both changes
+  // of STEAL_EN within their windows, and the counters run on through the
+  // reset.
   task automatic test_axi_reset();
     real         total;
     real         least;
@@ -1506,10 +1814,17 @@ module mudlark_rf_tb;
     bit          data_done;
     bit          read_done;
 
+    logic [31:0] conflicts_before;
+    longint      reset_edge;
+    longint      write_edge;
+
     preload();
     set_steal(0, "axi reset");
     clear_counters("axi reset");
-    exact_wanted = 0;
+    run_traffic(OP_CONFLICT, WB_RANDOM, 150, 100, 40, 0, "axi reset, conflicts");
+    axi_read(conflicts_address(0), 0, conflicts_before, response);
+    if (conflicts_before == 0)
+      fail("no conflict counted before the AXI reset, so its effect on the counters is not tested");
     start_traffic(OP_STREAM, WB_NONE, 100000, 100, 0, 0);
     wait_edges(200);
     axi_read(steals_address(random.below(SLICES)), 0, data, response);
@@ -1517,12 +1832,15 @@ module mudlark_rf_tb;
       fail($sformatf("%0d steal cycles counted with stealing off", data));
     axi_reset_assert();
     wait_edges(40);
+    reset_edge = steal_change_edge;
     measure_start();
     wait_edges(120);
     total = measure_stop(least);
     $display("FIGURE axi_reset_operand_bits_per_cycle %0.1f", total);
     if (collectors == 4 && total < 0.95 * BITS_PER_OP * SLICES)
       fail($sformatf("%0.1f operand bits per cycle during the AXI reset, so the slices did not return to stealing", total));
+    stop_traffic();
+    wait_idle("axi reset");
 
     // access at the first edge after release
     axi_reset_release();
@@ -1585,15 +1903,29 @@ module mudlark_rf_tb;
       axi_rready = 1'b0;
     end
     void'(map.write(ADDRESS_CONTROL, 32'h0, 4'hF, address_done));
+    wait_edges(12);
 
-    wait_edges(100);
-    stop_traffic();
-    wait_idle("axi reset");
     for (int slice = 0; slice < SLICES; slice++) begin
       axi_read(steals_address(slice), 0, data, response);
       if (data == 0)
         fail($sformatf("slice %0d counted no steal cycle during the AXI reset, so it did not return to stealing", slice));
     end
+    axi_read(conflicts_address(0), 0, data, response);
+    if (data < conflicts_before)
+      fail($sformatf("CONFLICTS_0 fell from %0d to %0d across the AXI reset", conflicts_before, data));
+    check_counters("across the AXI reset");
+    report_switch("AXI reset", reset_edge);
+
+    // CONTROL write in traffic
+    start_traffic(OP_STREAM, WB_NONE, 100000, 100, 0, 0);
+    wait_edges(100);
+    check_write(ADDRESS_CONTROL, 32'h1, 4'hF, write_order_t'(random.below(3)), "CONTROL write in traffic");
+    write_edge = steal_change_edge;
+    wait_edges(100);
+    stop_traffic();
+    wait_idle("CONTROL write in traffic");
+    check_counters("CONTROL write in traffic");
+    report_switch("CONTROL write", write_edge);
     check_read(ADDRESS_CONTROL, 0, "after the AXI reset");
     check_read(ADDRESS_ID, 0, "after the AXI reset");
     set_steal(1, "after the AXI reset");
@@ -1718,14 +2050,20 @@ module mudlark_rf_tb;
     for (int phase = 0; phase < 10; phase++) begin
       op_style_t ops        = op_style_t'(OP_STREAM + random.below(5));
       wb_style_t writebacks = wb_style_t'(WB_PAIRED + random.below(5));
+      int        count;
+      int        percent;
+      int        writeback_percent;
       wb_port = random.below(SLICES);
       hot_banks = 4'(1 + random.below(14));
       if (random.chance(40))
         set_steal(random.chance(50), "random");
       if (random.chance(30))
         clear_counters("random");
+      count             = 300 + random.below(300);
+      percent           = 40 + random.below(61);
+      writeback_percent = random.below(101);
       fork
-        run_traffic(ops, writebacks, 300 + random.below(300), 40 + random.below(61), random.below(101), 0,
+        run_traffic(ops, writebacks, count, percent, writeback_percent, 0,
                     $sformatf("random phase %0d", phase));
         begin
           check_read(ADDRESS_ID, 0, "random");
@@ -1753,9 +2091,13 @@ module mudlark_rf_tb;
     if (collectors < 3 || collectors > MAX_COLLECTORS)
       fail($sformatf("+collectors=%0d is outside 3 to %0d", collectors, MAX_COLLECTORS));
 
+    // The driver draws from its own source, because it runs at the same
+    // time as the AXI tasks and the simulators order the two differently
     random    = new(longint'(seed) * 64'd1_000_003 + longint'(test_name.len()));
+    traffic   = new(longint'(seed) * 64'd1_000_033 + longint'(test_name.len()) + 64'd1);
     registers = new();
     timing    = new(collectors);
+    models.push_back(timing);
     map       = new();
     for (int slice = 0; slice < SLICES; slice++) begin
       boards[slice]    = new(slice);
@@ -1774,7 +2116,6 @@ module mudlark_rf_tb;
     steal_model        = 1;
     last_rf_ready      = 0;
     ready_checks       = 0;
-    full_credit_run    = 0;
     ready_held_low     = 0;
     exact_checks       = 0;
     exact_dispatches   = 0;
@@ -1816,6 +2157,18 @@ module mudlark_rf_tb;
     op_current    = '0;
     op_current_bounded = 0;
     op_current_free    = '0;
+    skew_count    = 0;
+    for (int port = 0; port < SLICES; port++)
+      skew_valid[port] = 0;
+    follow_serial = -1;
+    follow_armed  = 0;
+    follow_warp   = 0;
+    follow_register = 0;
+    write_address_seen = 0;
+    write_data_seen    = 0;
+    steal_register     = CONTROL_RESET[0];
+    axi_reset_seen     = 1;
+    steal_change_edge  = 0;
     protect_row   = 0;
     protect_warp  = 0;
     protect_register = 0;
