@@ -365,7 +365,7 @@ core register, so the slices change behaviour in the same cycle. A write of
 STEAL_EN governs the arbitration whose grants load at the fourth core edge
 after the edge at which the write completes, at the latest. After an AXI
 reset, the reset value of STEAL_EN governs the arbitration whose grants load
-at the seventh core edge after ``axi_rst_n`` falls, at the latest. A write
+at the eighth core edge after ``axi_rst_n`` falls, at the latest. A write
 of 1 to COUNTER_CLEAR clears the counters at the second core edge after the
 edge at which the write completes, and an event of the cycle before that
 edge is not counted. Two 32-bit
