@@ -25,8 +25,10 @@ set clock_driver [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst
 set tree_built [string match BUF* [[$clock_driver getMaster] getName]]
 
 set timing_view [expr {[file extension $::env(OUTPUT)] eq ".lib"}]
+# The parasitics stay in the build folder, so that the abstract folder
+# holds only what the level above reads
 if {$routed && $timing_view} {
-    set spef [file rootname $::env(OUTPUT)].spef
+    set spef [file join $::env(BUILD_DIR) [file rootname [file tail $::env(OUTPUT)]].spef]
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     read_spef $spef

@@ -59,6 +59,44 @@ proc read_tree_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# Hold is repaired in three passes. The scan inputs come first, alone,
+# because each runs from its pin in the south corner to the head of a
+# chain far into the slice, and such long wires read up to 14 ps better
+# on hold before extraction than after it. Functional and port paths then
+# get the full margin while the hops between scan flops are set aside,
+# and the hops get their own last. Case analysis on scan_en would not set
+# the hops aside, because the scan flop's Liberty checks hold on SI
+# without a condition.
+proc repair_hold {} {
+    global hold_margin scan_hold_margin scan_port_hold_margin hold_buffer_limit
+    set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] \
+        -filter "name == SI"]
+    set scan_ports  [get_ports -quiet scan_in*]
+    set other_ports {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_in* [get_full_name $port]]} {
+            lappend other_ports $port
+        }
+    }
+
+    if {[llength $scan_ports]} {
+        set_false_path -hold -from [all_registers]
+        set_false_path -hold -from $other_ports
+        repair_timing -hold -hold_margin $scan_port_hold_margin -max_buffer_percent $hold_buffer_limit
+        unset_path_exceptions -hold -from [all_registers]
+        unset_path_exceptions -hold -from $other_ports
+    }
+
+    if {[llength $scan_inputs]} {
+        set_false_path -hold -from [all_registers] -to $scan_inputs
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+    if {[llength $scan_inputs]} {
+        unset_path_exceptions -hold -from [all_registers] -to $scan_inputs
+        repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_limit
+    }
+}
+
 # Instance names against the glob patterns of a setting
 proc matches_any {name patterns} {
     foreach pattern $patterns {

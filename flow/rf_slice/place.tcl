@@ -12,6 +12,10 @@ set reports $::env(BUILD_DIR)/reports
 # refines for timing.
 global_placement -timing_driven -density $place_density -skip_initial_place
 
+# Every input that switches gets a buffer of its own at the pin, so the
+# level above drives one known load. The clock is left to the tree.
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -92,26 +92,35 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_sink_cluster 32
 set clock_cluster_span 40
 
-# The SRAM clock gates are moved beside their SRAMs and hung on the tree
-# net that clocks the SRAM this much ahead of the mean register, a stub
-# costing the given ps per um. The lead gives the SRAM inputs part of
-# their 55 ps of hold without breaking the skew.
+# The SRAM clock gates are moved beside their SRAMs and fed from the tree
+# net that clocks the SRAM this much ahead of the mean register. The lead
+# gives the SRAM inputs part of their 55 ps of hold without breaking the
+# skew. Every gate hung after the tree gets a feed buffer of its own. Taps
+# are ranked with a stub costing the given ps per um, and the best ranked
+# are timed.
 set sram_gate_master   ICGx3_ASAP7_75t_R
+set clock_feed_buffer  BUFx16f_ASAP7_75t_L
 set sram_clock_lead    10
 set sram_stub_cost     0.5
+set clock_hang_trials  24
 
-# Gated branches whose mean arrival is further than this from that of
-# all registers are moved on the tree in the same way
+# Gated branches and leaves of the main tree whose mean arrival is further
+# than this from that of all registers are fed anew in the same way
 set clock_branch_tolerance 8
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-# Sign-off times each corner alone, and a slice inside the top reads a
-# few picoseconds worse on hold, so the margin is kept in the slice. The
-# buffer limit counts cells, not area.
+# Sign-off times each corner alone, and a slice inside the top reads 4 to
+# 6 ps worse on hold, so 15 ps are kept in the slice. Repair works on
+# estimated wires, which read up to 7 ps better than sign-off on hold, and
+# 3 ps better on the short hops between scan flops, which get a margin of
+# their own. The scan inputs run far into the slice and read up to 14 ps
+# better, so they get a larger one. The buffer limit counts cells, not area.
 set setup_margin       10
-set hold_margin        8
+set hold_margin        22
+set scan_hold_margin   18
+set scan_port_hold_margin 32
 set hold_buffer_limit  40
 
 # ----------------------------------------------------------------------
