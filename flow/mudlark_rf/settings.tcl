@@ -32,6 +32,7 @@ set top_layer          M7
 # east edge. The channel holds no rows, since it is no wider than the two
 # halos and rows that short would get no taps.
 set slice_master       rf_slice
+set slice_pin_layer    M4
 set slice_orient       {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
 set macro_halo         2.16
 
@@ -65,6 +66,62 @@ set top_pitch          21.6
 set scan_chains        {core_clk {32 33 34 35 36} axi_clk {37}}
 set scan_chain_limit   1000
 set scan_exclude       {u_core_reset_sync.* u_axi_reset_sync.*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Each slice has its own branch, which feeds its partition clock pin and
+# the registers that talk to that partition (%d is the slice). The trunk
+# runs from the clk pin down the middle of the spine to the branch roots
+# at the die centre. Trunk and branch roots are LVT, and the trunk takes
+# two long hops, to keep the insertion under 600 ps at the slow corner.
+set branch_members     {g_lane[%d]. slice_reset_n[%d] u_core_config.cfg_steal_en[%d]}
+set trunk_buffer       BUFx16f_ASAP7_75t_L
+set trunk_hop          132
+set branch_buffer      BUFx12f_ASAP7_75t_L
+set delay_buffer       BUFx4_ASAP7_75t_R
+set delay_sizes        {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R}
+set clock_wire_layer   M5
+
+# The partition views give the insertion over the edge at the clock pin,
+# which the branch root keeps near 20 ps. The port registers sit below
+# the view's largest insertion by these offsets (ps), as make slice-ports
+# measured them on the routed partition: 836 output and 336 input
+# registers, mean 312 ps at SS and 193 ps at FF, against 325.1 and
+# 202.6 ps in the views.
+set slice_pin_slew     20
+set slice_port_offset  {ss -13 ff -10}
+
+# Extraction gave the top's clock trees about 12% less delay than the
+# global-route estimate that the tree delays are set on, so the
+# partition's share of each target is scaled up by its inverse.
+set clock_estimate_scale 0.88
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+# The buffer limit counts cells, not area. At about 0.08 um2 a buffer,
+# 15% of the cells is near the budget of a tenth of the top's own cell
+# area. The hold buffers (HB*) are freed for hold repair alone, since a
+# port path into a late register needs about 50 ps at the slow corner.
+set setup_margin       10
+set hold_margin        5
+set hold_buffer_limit  15
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+set route_layer_adjustment 0.25
+set route_iterations   64
+set route_time_limit   2400
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+# Plain fillers only, since decaps added after routing can break the
+# spacing to wires
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------
 # Placement

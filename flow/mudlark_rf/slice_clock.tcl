@@ -1,18 +1,12 @@
 # ----------------------------------------------------------------------
 # slice_clock.tcl             Partition clock pins timed ahead of stations
 # ----------------------------------------------------------------------
-# A partition's view counts its own clock insertion into every arc, and
-# states it as the max_clock_tree_path of its clock pin. The top's tree will
-# bring each slice's clock pin that much ahead of the stations, so while
-# clocks are ideal the pins are timed that far ahead.
-set slice_lib [lsearch -inline -glob $::env(LIB_FILES) *$slice_master*]
-set channel [open $slice_lib]
-set text [read $channel]
-close $channel
+# A partition's view counts its own clock insertion into every arc. The
+# top's tree will bring each slice's clock pin that much ahead of the
+# stations, so while clocks are ideal the pins are timed ahead by the
+# insertion of the partition's port registers.
+source flow/mudlark_rf/clock_report.tcl
 
-if {![regexp {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.]+)"} \
-        $text -> insertion]} {
-    error "slice_clock: $slice_lib gives no max_clock_tree_path"
-}
+set insertion [expr {[dict get $slice_latency ss max] + [dict get $slice_port_offset ss]}]
 puts [format "slice_clock: %s clock pins timed %.1f ps ahead" $slice_master $insertion]
 set_clock_latency [expr {-$insertion}] [get_pins u_slice*/clk]
