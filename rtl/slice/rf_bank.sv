@@ -19,6 +19,16 @@ module rf_bank #(
     output logic [255:0]              read_data
 );
 
+    // Assertions start once a reset has been seen, because a simulation
+    // from a random start breaks every invariant until then
+    bit checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic [1:0]                sram_clk;
     logic [1:0][255:0]         sram_data;
     logic                      access_valid;
@@ -93,7 +103,7 @@ module rf_bank #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) chip_enable != 2'b11);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_enable || (chip_enable != 2'b00));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) chip_enable != 2'b11);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !write_enable || (chip_enable != 2'b00));
 
 endmodule

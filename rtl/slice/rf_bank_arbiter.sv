@@ -35,6 +35,16 @@ module rf_bank_arbiter #(
     output logic                                     evt_steal
 );
 
+    // Assertions start once a reset has been seen, because a simulation
+    // from a random start breaks every invariant until then
+    bit checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic [NUM_COLLECTORS-1:0]           allocate_pointer;
     logic                                target_free;
     logic [2:0]                          head_source_valid;
@@ -145,8 +155,8 @@ module rf_bank_arbiter #(
         end
 
         // Invariants
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ({write_bank[b], head_grant[b], bank_grant[b]} & ({write_bank[b], head_grant[b], bank_grant[b]} - 1'b1)) == '0);
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_bank[b] || reserved[b]);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) ({write_bank[b], head_grant[b], bank_grant[b]} & ({write_bank[b], head_grant[b], bank_grant[b]} - 1'b1)) == '0);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !write_bank[b] || reserved[b]);
 
     end
 
@@ -194,7 +204,7 @@ module rf_bank_arbiter #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (allocate_pointer != '0) && ((allocate_pointer & (allocate_pointer - 1'b1)) == '0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(allocate_pointer & collector_valid)) || (&collector_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (allocate_pointer != '0) && ((allocate_pointer & (allocate_pointer - 1'b1)) == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(|(allocate_pointer & collector_valid)) || (&collector_valid));
 
 endmodule

@@ -29,6 +29,16 @@ module rf_collector #(
     output logic [3:0][6:0]                request_address
 );
 
+    // Assertions start once a reset has been seen, because a simulation
+    // from a random start breaks every invariant until then
+    bit checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic            op_clk;
     logic [2:0][1:0] bank;
     logic [2:0]      same;
@@ -126,10 +136,10 @@ module rf_collector #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !allocate || !valid || dispatch);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dispatch || full);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (load & loaded) == '0);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (granted_now & granted) == '0);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !allocate || (load == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !allocate || !valid || dispatch);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !dispatch || full);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (load & loaded) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (granted_now & granted) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !allocate || (load == '0));
 
 endmodule

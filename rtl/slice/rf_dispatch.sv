@@ -17,6 +17,16 @@ module rf_dispatch #(
     output logic [767:0]                         opnd_data
 );
 
+    // Assertions start once a reset has been seen, because a simulation
+    // from a random start breaks every invariant until then
+    bit checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic                                  dispatch;
     logic [NUM_COLLECTORS-1:0][2:0]        slot_select;
     logic [63:0]                           selected_op;
@@ -85,6 +95,6 @@ module rf_dispatch #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (dispatch_pointer != '0) && ((dispatch_pointer & (dispatch_pointer - 1'b1)) == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (dispatch_pointer != '0) && ((dispatch_pointer & (dispatch_pointer - 1'b1)) == '0));
 
 endmodule

@@ -15,6 +15,16 @@ module rf_issue_queue (
     output logic            issue_credit
 );
 
+    // Assertions start once a reset has been seen, because a simulation
+    // from a random start breaks every invariant until then
+    bit checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam int DEPTH         = 8;
     localparam int POINTER_WIDTH = 3;
     localparam int ENTRY_WIDTH   = 64 + 6 + 3;
@@ -127,8 +137,8 @@ module rf_issue_queue (
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_allocate || head_valid);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) empty == (count == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !head_allocate || head_valid);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) empty == (count == '0));
 
 endmodule

@@ -18,6 +18,16 @@ module rf_issue_broadcast #(
     input  logic [SLICES-1:0] slice_issue_credit
 );
 
+    // Assertions start once a reset has been seen, because a simulation
+    // from a random start breaks every invariant until then
+    bit checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!core_reset_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
     localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(QUEUE_DEPTH);
@@ -88,7 +98,7 @@ module rf_issue_broadcast #(
 
         // Accepted operations minus returned credits never exceed the queue
         credit_range : assert property (
-            @(posedge clk) disable iff (rf_ready !== 1'b1)
+            @(posedge clk) disable iff (rf_ready !== 1'b1 || !checking)
             credit_count[slice] <= FULL_COUNT
         );
     end
@@ -106,7 +116,8 @@ module rf_issue_broadcast #(
     end
 
     issue_ready_needs_rf_ready : assert property (
-        @(posedge clk) issue_ready !== 1'b1 || rf_ready === 1'b1
+        @(posedge clk) disable iff (!checking)
+        issue_ready !== 1'b1 || rf_ready === 1'b1
     );
 
 endmodule
