@@ -187,9 +187,18 @@ $(foreach stage,3_place 6_final, \
 # The layout of every cell is merged into the final DEF
 GDS_FILES     = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
                 $(MACRO_GDS)
-$(eval $(call view,$(BUILD)/6_final.gds,flow/common/gds.py,$(BUILD)/6_final.def,gds_run, \
-    LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILES="$(strip $(GDS_FILES))" \
-    GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" DESIGN_TOP=$(DESIGN_TOP)))
+# A level with partitions merges their GDS too, so their content counts
+GDS_SCRIPT    = $(firstword $(wildcard flow/$(LEVEL)/gds.py) flow/common/gds.py)
+GDS_ENV       = LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_FILES="$(strip $(GDS_FILES))" \
+                GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" DESIGN_TOP=$(DESIGN_TOP)
+
+$(STAMPS)/6_final.gds.sum: $(BUILD)/6_final.def FORCE
+	$(call stamp,$@,$(BUILD)/6_final.def $(GDS_SCRIPT) $(COMMON_TCL) $(PARTITION_GDS),$(GDS_ENV) $(LEF_FILES))
+
+$(BUILD)/6_final.gds: $(STAMPS)/6_final.gds.sum
+	@mkdir -p $(BUILD)/logs
+	rm -f $@
+	INPUT=$(BUILD)/6_final.def OUTPUT=$@ $(GDS_ENV) $(call gds_run,$(GDS_SCRIPT),$(BUILD)/logs/6_final.gds.log)
 
 # The views come from the latest stage that exists, the placement until
 # the slice is routed. One session a corner, so that each view holds its

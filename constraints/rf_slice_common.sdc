@@ -68,20 +68,31 @@ set_input_delay  {*}$core_clock -min 0   [get_ports {issue_valid issue_op*}]
 set_output_delay {*}$core_clock -max 750 [get_ports {issue_credit evt_*}]
 set_output_delay {*}$core_clock -min -20 [get_ports {issue_credit evt_*}]
 
-# Lane interfaces, to and from the stations at the lane edge
+# Lane interfaces, to and from the stations at the lane edge. The
+# writeback data reaches the far copies through 520 ps of spine wire and
+# buffers, so its budget is 625 ps.
 set lane_inputs [get_ports {wb_valid wb_warp* wb_reg* wb_data*}]
-set_input_delay  {*}$core_clock -max 500 $lane_inputs
+set_input_delay  {*}$core_clock -max 625 $lane_inputs
 set_input_delay  {*}$core_clock -min 0   $lane_inputs
-set_output_delay {*}$core_clock -max 500 [get_ports opnd_*]
-set_output_delay {*}$core_clock -min -20 [get_ports opnd_*]
+set_output_delay {*}$core_clock -max 500 [get_ports {opnd_op* opnd_data*}]
+set_output_delay {*}$core_clock -min -20 [get_ports {opnd_op* opnd_data*}]
+
+# The station's load enable of 833 registers hangs on opnd_valid, and its
+# buffer tree takes about 750 ps in the top, so the slice must drive it
+# almost straight from its register.
+set_output_delay {*}$core_clock -max 800 [get_ports opnd_valid]
+set_output_delay {*}$core_clock -min -20 [get_ports opnd_valid]
 
 # Bank reservations, an OR of all four writeback stations
 set_input_delay  {*}$core_clock -max 750 [get_ports wb_reserve*]
 set_input_delay  {*}$core_clock -min 0   [get_ports wb_reserve*]
 
-# Reset and configuration, from registers beside the slice
+# Reset and configuration, from registers beside the slice. These
+# registers sit on the slice's own branch of the top's tree but may be
+# clocked up to 15 ps ahead of the slice's mean at FF, so their hold
+# buffers go into the slice against a minimum of -30 ps.
 set_input_delay  {*}$core_clock -max 500 [get_ports {rst_n cfg_steal_en}]
-set_input_delay  {*}$core_clock -min 0   [get_ports {rst_n cfg_steal_en}]
+set_input_delay  {*}$core_clock -min -30 [get_ports {rst_n cfg_steal_en}]
 
 # Scan
 set_input_delay  {*}$core_clock -max $scan_enable_delay [get_ports scan_en]

@@ -28,16 +28,24 @@ name     = ["issue_valid", "issue_op", "wb_reserve"]
 input_ns = [0.0, 0.75]
 
 [[timing.port]]
-name     = ["wb_valid", "wb_warp", "wb_reg", "wb_data", "rst_n", "cfg_steal_en"]
-input_ns = [0.0, 0.5]
+name     = ["wb_valid", "wb_warp", "wb_reg", "wb_data"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name     = ["rst_n", "cfg_steal_en"]
+input_ns = [-0.03, 0.5]
 
 [[timing.port]]
 name      = ["issue_credit", "evt_conflict", "evt_steal"]
 output_ns = [-0.02, 0.75]
 
 [[timing.port]]
-name      = ["opnd_valid", "opnd_op", "opnd_data"]
+name      = ["opnd_op", "opnd_data"]
 output_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name      = "opnd_valid"
+output_ns = [-0.02, 0.8]
 
 [[timing.port]]
 name     = ["scan_en", "scan_in"]
