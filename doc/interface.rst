@@ -420,7 +420,7 @@ or resource.
    ======================================== ================================================
    Case                                     Outcome
    ======================================== ================================================
-   Writeback and read of one register        An operation reads every writeback sampled in
+   Writeback and read of one register       An operation reads every writeback sampled in
                                             the cycle of its issue or earlier. For a
                                             writeback sampled after the issue and before the
                                             operation dispatches, either value can be read.

@@ -74,8 +74,11 @@ for the block. Four collectors are the fewest that reach this rate, and only
 with stealing on. With four there is no spare occupancy, so each bank conflict
 costs a dispatch cycle that is not recovered, while five recover part of it.
 ``NUM_COLLECTORS`` is set to 4 or 5 by the first synthesized netlist with scan
-flops, whichever brings the slice nearer 27,000 cells (section 9). The rate of
-a conflicting stream at the chosen value is recorded in runs/.
+flops, whichever brings the slice nearer 27,000 cells (section 9). That
+netlist had 20,208 cells with four collectors and 22,838 with five (runs R01
+and R02), so ``NUM_COLLECTORS`` is 5. A conflicting stream with random
+writebacks then gives 2,253 to 2,274 operand bits per cycle in the testbench,
+against 1,987 with four collectors.
 
 1.4 Issue queue depth
 ---------------------
@@ -496,28 +499,40 @@ budgets, against the mean clock arrival at the registers.
    ================================================ ====== =========== ==========
    Ports                                            Mode   Max         Min
    ================================================ ====== =========== ==========
-   ``wb_valid``, ``wb_warp``, ``wb_reg``,           func   in 500 ps   in 0 ps
-   ``wb_data``, ``rst_n``, ``cfg_steal_en``
-   ``issue_valid``, ``issue_op``, ``wb_reserve``    func   in 750 ps   in 0 ps
-   ``opnd_valid``, ``opnd_op``, ``opnd_data``       func   out 500 ps  out -35 ps
-   ``issue_credit``, ``evt_conflict``,              func   out 750 ps  out -35 ps
+   ``wb_valid``, ``wb_warp``, ``wb_reg``,           both   in 625 ps   in 0 ps
+   ``wb_data``
+   ``rst_n``, ``cfg_steal_en``                      both   in 500 ps   in -30 ps
+   ``issue_valid``, ``issue_op``, ``wb_reserve``    both   in 750 ps   in 0 ps
+   ``opnd_op``, ``opnd_data``                       both   out 500 ps  out -20 ps
+   ``opnd_valid``                                   both   out 800 ps  out -20 ps
+   ``issue_credit``, ``evt_conflict``,              both   out 750 ps  out -20 ps
    ``evt_steal``
    ``scan_en``, ``scan_in``                         func   in 750 ps   in 0 ps
-   ``scan_out``                                     func   out 750 ps  out -35 ps
+   ``scan_out``                                     func   out 750 ps  out -20 ps
    ``scan_en``, ``scan_in``                         shift  in 5.0 ns   in 0 ps
-   ``scan_out``                                     shift  out 5.0 ns  out -35 ps
+   ``scan_out``                                     shift  out 5.0 ns  out -20 ps
    ================================================ ====== =========== ==========
 
-The minimum delays come from section 3.3. The minimum output delay of -35 ps
-requires each output to change no earlier than 35 ps after the clock reaches
-its register, which covers the station's hold time (taken as 0), the 15 ps
-station skew and 20 ps of OCV. Hold repair in the partition then meets it.
-The minimum input delay of 0 ps lies below the earliest arrival from a
-station at FF (about 45 + 2 - 15 - 20 = 12 ps), so hold buffers for those
-paths are placed in the partition. Inputs are driven by
-``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF. The timing views are
-written with no driving cell on the clock port. The budgets must hold in all
-four placed contexts, which the flat timing of the assembled design checks.
+The minimum output delay of -20 ps requires each output to change no
+earlier than 20 ps after the clock reaches its register. Every output leaves
+a scan flop through its QN pin and an inverter, which gives about 50 ps at
+FF, so the partition needs no hold buffers on its outputs, and flat timing
+of the assembled design shows at least 68 ps of hold at FF from each
+partition to its stations. The minimum input delay of 0 ps lies below the
+earliest arrival from a station at FF, so hold buffers for those paths are
+placed in the partition, as review finding R9 asks. The reset and
+configuration registers of the top may be clocked up to 15 ps ahead of the
+partition's mean at FF, so those two inputs carry -30 ps.
+
+Two budgets were widened after flat timing of the first assembled layout
+measured them in all four copies. ``opnd_valid`` drives the load enables of
+the 833 registers of its station, and that buffer tree takes about 750 ps in
+the top, so the partition must deliver it by 410 ps after its clock. The
+writeback inputs cross up to 520 ps of spine wire and buffers to the far
+copies, so they take 625 ps. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+outputs loaded with 4 fF. The timing views are written with no driving cell
+on the clock port. The budgets must hold in all four placed contexts, which
+the flat timing of the assembled design checks (``make check-targets``).
 
 8.3 Stages inside the slice
 ---------------------------
@@ -612,14 +627,14 @@ and each run that sends conflict-free operations prints
                 operation paired with a writeback to the bank that    11 cycles at most, activity for power
                 it does not read, quarters returned together
    conflict     sources sharing banks, writebacks into read banks     rate of a conflicting stream, conflict counters
-   no_steal      ``STEAL_EN`` cleared                                  0.8 operation per cycle with 4 collectors, no
+   no_steal     ``STEAL_EN`` cleared                                  no steals counted, rate printed (3,072 with
                                                                       steals counted
    sources      zero to three sources, repeated registers, stealing   all operations dispatch, in order, with the
                 on and off, and a directed order test in which a      model's values
                 younger operation with no sources and an
                 immediate result follows an older one with a
                 delayed read
-   one_port  writebacks on one port only, and quarters returned    lock step, values, rate
+   one_port     writebacks on one port only, and quarters returned    lock step, values, rate
                 in different cycles
    stall        ``issue_valid`` held high while writebacks on all     credit assertion, ``issue_ready``
                 ports hold the banks
@@ -628,7 +643,7 @@ and each run that sends conflict-free operations prints
                 first edge with ``rf_ready`` high                     reset
    axi_reset    ``axi_rst_n`` alone in mid-traffic with ``STEAL_EN``  steal enable restored in all slices in one
                 cleared before it                                     cycle, lock step, first AXI access after it
-   axi_regs     all registers, byte strobes, address and data in      register map and the outcomes of the AXI cases
+   registers    all registers, byte strobes, address and data in      register map and the outcomes of the AXI cases
                 both orders, unmapped addresses, counter clear
                 against events
    random       random operations and writebacks                      values and order against the model, rate with
