@@ -18,7 +18,9 @@ commit whose files it was made from.
    R03   rf_slice     b735ca8 placement    +146.8  0     -7.4   --       --    33,747 core   `R03 <r03_first_placement.rst>`_
    R04   mudlark_rf   b735ca8 placement    +158.5  0     +22.6  --       --    198,870 die   `R03 <r03_first_placement.rst>`_
    R05   rf_slice     81df582 routed       +136.8  0     +0.6   16 edges 0     33,747 core   `R05 <r05_partition_routed.rst>`_
+   R06   rf_slice     74cca3e routed       +117.2  0     +15.4  13 edges 0     33,747 core   `R06 <r06_partition_closure.rst>`_
+   R07   mudlark_rf   845719c routed       +56.7   0     +8.8   22 edges 0     200,095 die   `R07 <r07_top_routed.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
-The hold column of R05 is the fast corner after extraction. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
+The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command). R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
 the synthesized cell area, not a core.
