@@ -261,8 +261,9 @@ ci-place:
 ci-top: ci-place
 	$(MAKE) LEVEL=mudlark_rf THREADS=4 place signoff-early
 
-# Sign-off of the sources at each level, mutants included
-CI_FUNCTION = lock,design,bench,mutants
+# Sign-off of the sources at each level, with coverage from the RTL
+# freeze on and mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 ci-function-rf_slice ci-function-mudlark_rf:
 	signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION) --out build/ci/$(@:ci-function-%=%)_function
 

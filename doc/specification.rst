@@ -669,5 +669,30 @@ command does not measure:
   floorplan and scan targets of the placed design (keep-outs, pin sides,
   macro orientation, chains, routing layers)
 
-At the time of writing none of these runs or checks has been made. Their
-results are recorded in runs/.
+Each of these has a make target (``sim-fourstate``, ``check-scan``,
+``check-targets``, ``check-floorplan``), and each was shown to fail on a
+bad input of its own under ``tests/cases``. Their results are recorded in
+runs/.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 55b13bd. From that commit on, an RTL change
+needs a reason from a report, a review or a failing test, and coverage is
+part of CI. At 50% partition utilization the outlines are those in the next
+table, as built from the frozen RTL.
+
+.. table:: Outlines at RTL freeze
+
+   =============== ============ ============ ============= =====================
+   Level           Width (um)   Height (um)  Area (um²)    Utilization
+   =============== ============ ============ ============= =====================
+   ``rf_slice``    132.084      261.900      34,593        50% planned, 52.9%
+                                                           after routing
+   ``mudlark_rf``  378.108      529.200      200,095       partitions and spine
+   =============== ============ ============ ============= =====================
+
+The partition's core is 129.924 x 259.74 um inside a 1.08 um margin. The top
+is 132.084 + 113.94 + 132.084 um wide and 261.9 + 5.4 + 261.9 um tall. The
+channel is 5.4 um and not the 4.32 um of section 6.3, because the mirrored
+copies' pins must land on the M4 track grid of the top.
