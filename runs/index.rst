@@ -20,7 +20,9 @@ commit whose files it was made from.
    R05   rf_slice     81df582 routed       +136.8  0     +0.6   16 edges 0     33,747 core   `R05 <r05_partition_routed.rst>`_
    R06   rf_slice     74cca3e routed       +117.2  0     +15.4  13 edges 0     33,747 core   `R06 <r06_partition_closure.rst>`_
    R07   mudlark_rf   845719c routed       +56.7   0     +8.8   22 edges 0     200,095 die   `R07 <r07_top_routed.rst>`_
+   R08   rf_slice     ad1fb33 signed off   +136.6  0     +13.6  --       0     33,746 core   `R08 <r08_partition_signoff.rst>`_
+   R09   assembled    ad1fb33 routed       +33.1   0     -26.0  --       --    200,095 die   `R09 <r09_assembled_targets.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
-The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command). R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
+The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 the sign-off command's worst corner, and that of R09 flat timing of the assembled design at SS. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
 the synthesized cell area, not a core.

@@ -1,0 +1,26 @@
+name,figure,value
+rf_slice,bench_axi_reset_operand_bits_per_cycle,3072
+rf_slice,bench_conflict_operand_bits_per_cycle,2240.7
+rf_slice,bench_cycles,3698
+rf_slice,bench_issue_latency_cycles,7
+rf_slice,bench_no_steal_operand_bits_per_cycle,3072
+rf_slice,bench_one_port_operand_bits_per_cycle,2634.7
+rf_slice,bench_operand_bits_per_cycle,3072
+rf_slice,bench_skewed_operand_bits_per_cycle,1764.5
+rf_slice,bench_slice_operand_bits_per_cycle,768
+rf_slice,bench_stall_max_outstanding,13
+rf_slice,bench_stall_operand_bits_per_cycle,579.1
+rf_slice,bench_workload_end_ns,4503.1
+rf_slice,bench_workload_start_ns,738.1
+rf_slice,cell_area_um2,5288.6
+rf_slice,core_area_um2,33746.5
+rf_slice,die_area_um2,34592.8
+rf_slice,excepted_endpoints,0
+rf_slice,exceptions,1
+rf_slice,hold_slack_ns,0.013551
+rf_slice,period_ns,1.25
+rf_slice,power_mw,46.5564
+rf_slice,setup_slack_ns,0.136581
+rf_slice,synth_cells,22838
+rf_slice,timed_endpoints,35764
+rf_slice,wire_length_um,558982
