@@ -298,11 +298,26 @@ ifdef BACK_END_SESSION
 export FAST_LIB_FILES = $(FAST_LIBS)
 endif
 
-# Latency of the partition's port registers, for slice_port_offset
+# Clock offsets of the partition's port registers, measured on its latest
+# database. A new partition changes its views too, so the stamps of the
+# stages that read the offsets change with it.
+SLICE_DB     ?= $(firstword $(wildcard build/rf_slice/6_final.odb) build/rf_slice/3_place.odb)
+SLICE_PORTS   = $(BUILD)/slice_ports.tcl
+SLICE_STAGES  = 3_1_global 3_place 4_cts 5_1_groute 6_final
+
+ifneq ($(PARTITIONS),)
+$(SLICE_PORTS): $(SLICE_DB) $(wildcard $(SLICE_DB:.odb=.spef)) flow/mudlark_rf/slice_ports.tcl | partitions
+	@mkdir -p $(BUILD)/logs
+	SLICE_PORTS_OUTPUT=$(abspath $@) $(MAKE) --no-print-directory LEVEL=rf_slice BUILD=build/rf_slice \
+	    BACK_END_SESSION=1 run SCRIPT=flow/mudlark_rf/slice_ports.tcl CHECK_DB=$(SLICE_DB) \
+	    > $(BUILD)/logs/slice_ports.log 2>&1 || { tail -20 $(BUILD)/logs/slice_ports.log; false; }
+
+$(foreach stage,$(SLICE_STAGES),$(STAMPS)/$(stage).sum): $(SLICE_PORTS)
+
 .PHONY: slice-ports
-slice-ports:
-	$(MAKE) --no-print-directory LEVEL=rf_slice BACK_END_SESSION=1 run \
-	    SCRIPT=flow/mudlark_rf/slice_ports.tcl CHECK_DB=build/rf_slice/6_final.odb
+slice-ports: $(SLICE_PORTS)
+	@grep '^slice_ports:' $(BUILD)/logs/slice_ports.log
+endif
 
 # Sign-off checks of the routed top that need no simulation or decks
 SIGNOFF_BACK_END = slack,electrical,clocks,sdc,constrained,exceptions,placement,routing,macros,grid

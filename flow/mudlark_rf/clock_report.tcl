@@ -34,6 +34,13 @@ proc view_insertion {lib type slew} {
     expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
+# Port-register offsets, measured on the partition by slice_ports.tcl
+set offsets_file $::env(BUILD_DIR)/slice_ports.tcl
+if {![file exists $offsets_file]} {
+    error "clock_report: $offsets_file is missing, make slice-ports writes it"
+}
+source $offsets_file
+
 set slice_latency {}
 foreach corner {ss ff} variable {LIB_FILES FAST_LIB_FILES} {
     if {![info exists ::env($variable)]} continue

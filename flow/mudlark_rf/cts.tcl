@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 source flow/common/load.tcl
 source flow/mudlark_rf/clock_report.tcl
+source flow/mudlark_rf/budgets.tcl
 
 set reports $::env(BUILD_DIR)/reports
 set_wire_rc -clock -layer $clock_wire_layer
@@ -37,7 +38,8 @@ set port_y   [expr {double($port_y) / $dbu}]
 
 set clock_net  [$port getNet]
 set root_loads [$clock_net getITerms]
-set hops [expr {max(1, int(ceil(($port_y - $centre_y) / $trunk_hop)))}]
+# A hop a few percent over trunk_hop is kept rather than split
+set hops [expr {max(1, int(ceil(($port_y - $centre_y) / $trunk_hop - 0.05)))}]
 set trunk $clock_net
 for {set hop 0} {$hop <= $hops} {incr hop} {
     set y [expr {$port_y - 2.0 - ($port_y - 2.0 - $centre_y) * $hop / $hops}]
@@ -119,15 +121,34 @@ estimate_routes
 # Tree delays
 # ----------------------------------------------------------------------
 # Each station tree is delayed until its registers meet the partition's
-# port registers at the fast corner, where hold between them is tightest.
-# The spine registers go to the middle of the partition's own registers
-# at the slow corner, and the AXI tree to the spine.
+# port registers, and the spine registers go to the middle of the
+# partition's own registers. Both are set at the slow and the fast corner
+# together, since the SS figures bound skew and insertion and the FF ones
+# hold.
 proc group_mean {corner pins} {
     set sum 0.0
     foreach pin $pins {
         set sum [expr {$sum + [clock_arrival $corner $pin]}]
     }
     expr {$sum / [llength $pins]}
+}
+
+# Mean signed distance of a group from its target at each corner, and the
+# largest miss
+proc group_offset {pins targets} {
+    set sum 0.0
+    dict for {corner target} $targets {
+        set sum [expr {$sum + [group_mean $corner $pins] - $target}]
+    }
+    expr {$sum / [dict size $targets]}
+}
+
+proc group_miss {pins targets} {
+    set worst 0.0
+    dict for {corner target} $targets {
+        set worst [expr {max($worst, abs([group_mean $corner $pins] - $target))}]
+    }
+    return $worst
 }
 
 # A delay buffer taken out again. The net that the insertion made goes,
@@ -152,15 +173,15 @@ proc drop_buffer {inst} {
     odb::dbNet_destroy $gone
 }
 
-# The size of a delay buffer that brings the mean nearest the target
-proc size_buffer {inst corner pins target} {
+# The size of a delay buffer that brings the group nearest its targets
+proc size_buffer {inst pins targets} {
     set best {}
     foreach cell $::delay_sizes {
         $inst swapMaster [$::db findMaster $cell]
         estimate_routes
-        set error [expr {abs([group_mean $corner $pins] - $target)}]
-        if {![llength $best] || $error < [lindex $best 0]} {
-            set best [list $error $cell]
+        set miss [group_miss $pins $targets]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $cell]
         }
     }
     $inst swapMaster [$::db findMaster [lindex $best 1]]
@@ -169,9 +190,9 @@ proc size_buffer {inst corner pins target} {
 }
 
 # Delay buffers go in after the root's driver while the next one, as long
-# as the last, brings the mean nearer. The last is then sized, and one
+# as the last, brings the group nearer. The last is then sized, and one
 # more, also sized, stays only if it comes nearer still.
-proc pad_clock {root corner pins target} {
+proc pad_clock {root pins targets} {
     set net [$::block findNet $root]
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
@@ -185,57 +206,75 @@ proc pad_clock {root corner pins target} {
     }
     set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 
-    set mean   [group_mean $corner $pins]
-    set before [expr {abs($mean - $target)}]
-    set error  $before
+    set offset [group_offset $pins $targets]
+    set before [group_miss $pins $targets]
+    set miss   $before
     set step   0.0
-    set count 0
-    set last  ""
-    while {$target - $mean > $step / 2.0} {
+    set count  0
+    set last   ""
+    while {-$offset > $step / 2.0} {
         set last [insert_buffer -net $root -buffer_cell $::delay_buffer \
             -buffer_name ${root}_delay -net_name ${root}_delayed -location $location]
         estimate_routes
-        set next [group_mean $corner $pins]
-        set step [expr {$next - $mean}]
-        set mean $next
+        set next [group_offset $pins $targets]
+        set step [expr {$next - $offset}]
+        set offset $next
         incr count
         if {$step <= 0 || $count > 40} {
             error "cts: $root gains nothing from more delay"
         }
     }
     if {$last ne ""} {
-        set error [size_buffer [sta::sta_to_db_inst $last] $corner $pins $target]
-        if {$count == 1 && $error > $before} {
+        set miss [size_buffer [sta::sta_to_db_inst $last] $pins $targets]
+        if {$count == 1 && $miss > $before} {
             drop_buffer [sta::sta_to_db_inst $last]
             estimate_routes
-            set error $before
+            set miss  $before
             set count 0
         }
     }
 
     set extra [insert_buffer -net $root -buffer_cell $::delay_buffer \
         -buffer_name ${root}_delay -net_name ${root}_delayed -location $location]
-    if {[size_buffer [sta::sta_to_db_inst $extra] $corner $pins $target] < $error} {
+    if {[size_buffer [sta::sta_to_db_inst $extra] $pins $targets] < $miss} {
         incr count
     } else {
         drop_buffer [sta::sta_to_db_inst $extra]
         estimate_routes
     }
-    puts [format "cts: %-14s %2d delay buffers, mean arrival %.1f ps at %s for %.1f" \
-        $root $count [group_mean $corner $pins] $corner $target]
+    set figures {}
+    dict for {corner target} $targets {
+        lappend figures [format "%.1f ps at %s for %.1f" [group_mean $corner $pins] $corner $target]
+    }
+    puts [format "cts: %-14s %2d delay buffers, mean arrival %s" $root $count [join $figures ", "]]
 }
 
+set corners [dict keys $slice_latency]
 for {set slice 0} {$slice < 4} {incr slice} {
-    set pin_arrival [clock_arrival ff [get_pins u_slice$slice/clk]]
-    set port   [expr {[dict get $slice_latency ff max] + [dict get $slice_port_offset ff]}]
-    set target [expr {$pin_arrival + $port / $clock_estimate_scale}]
-    pad_clock clk_stations$slice ff [branch_pins clk_stations$slice] $target
+    set targets {}
+    foreach corner $corners {
+        set pin_arrival [clock_arrival $corner [get_pins u_slice$slice/clk]]
+        set port [expr {[dict get $slice_latency $corner max] + [dict get $slice_port_offset $corner] - $station_lead}]
+        dict set targets $corner [expr {$pin_arrival + $port / [dict get $clock_estimate_scale $corner]}]
+    }
+    pad_clock clk_stations$slice [branch_pins clk_stations$slice] $targets
 }
 
-set slice_mid [expr {([dict get $slice_latency ss min] + [dict get $slice_latency ss max]) / 2.0}]
-set pin_arrival [group_mean ss [get_pins u_slice*/clk]]
-pad_clock clk_spine ss [branch_pins clk_spine] [expr {$pin_arrival + $slice_mid / $clock_estimate_scale}]
-pad_clock axi_clk ss [all_registers -clock axi_clk -clock_pins] [group_mean ss [branch_pins clk_spine]]
+set targets {}
+foreach corner $corners {
+    set slice_mid [expr {([dict get $slice_latency $corner min] + [dict get $slice_latency $corner max]) / 2.0}]
+    set pin_arrival [group_mean $corner [get_pins u_slice*/clk]]
+    dict set targets $corner [expr {$pin_arrival + $slice_mid / [dict get $clock_estimate_scale $corner]}]
+}
+pad_clock clk_spine [branch_pins clk_spine] $targets
+
+# The AXI delay chain is nearly all cell delay, which extraction leaves as
+# it is, so it aims at the spine's arrival after extraction
+set targets {}
+foreach corner $corners {
+    dict set targets $corner [expr {[group_mean $corner [branch_pins clk_spine]] * [dict get $clock_estimate_scale $corner]}]
+}
+pad_clock axi_clk [all_registers -clock axi_clk -clock_pins] $targets
 
 # Repair must not rebuild the trunk, branch roots and delay chains
 set_dont_touch [get_cells {clk_*_buffer *_delay*}]
@@ -251,6 +290,8 @@ estimate_routes
 report_clock_tree $reports/4_cts_tree_before.rpt
 
 repair_design
+estimate_routes
+bound_partition_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # The buffer limit stands in for the area budget. Where it is reached the

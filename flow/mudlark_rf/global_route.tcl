@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 source flow/common/load.tcl
 source flow/mudlark_rf/clock_report.tcl
+source flow/mudlark_rf/budgets.tcl
 
 set reports $::env(BUILD_DIR)/reports
 set stage   $::env(STAGE)
@@ -22,6 +23,7 @@ report_clock_tree $reports/${stage}_tree_before.rpt
 # ----------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+bound_partition_ports
 repair_timing -setup -setup_margin $setup_margin
 
 unset_dont_use [get_lib_cells $hold_cells]

@@ -75,27 +75,34 @@ set scan_exclude       {u_core_reset_sync.* u_axi_reset_sync.*}
 # runs from the clk pin down the middle of the spine to the branch roots
 # at the die centre. Trunk and branch roots are LVT, and the trunk takes
 # two long hops, to keep the insertion under 600 ps at the slow corner.
+# The delay buffers are LVT like the partition's own tree. RVT ones slowed
+# down more from FF to SS than the partition did, so stations matched at
+# FF came out up to 75 ps late at SS.
 set branch_members     {g_lane[%d]. slice_reset_n[%d] u_core_config.cfg_steal_en[%d]}
 set trunk_buffer       BUFx16f_ASAP7_75t_L
 set trunk_hop          132
 set branch_buffer      BUFx12f_ASAP7_75t_L
-set delay_buffer       BUFx4_ASAP7_75t_R
-set delay_sizes        {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R}
+set delay_buffer       BUFx4_ASAP7_75t_L
+set delay_sizes        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 set clock_wire_layer   M5
 
 # The partition views give the insertion over the edge at the clock pin,
-# which the branch root keeps near 20 ps. The port registers sit below
-# the view's largest insertion by these offsets (ps), as make slice-ports
-# measured them on the routed partition: 836 output and 336 input
-# registers, mean 312 ps at SS and 193 ps at FF, against 325.1 and
-# 202.6 ps in the views.
+# which the branch root keeps near 20 ps. The port registers sit below the
+# view's largest insertion by slice_port_offset, which make slice-ports
+# measures on the partition and the stages read from the build.
 set slice_pin_slew     20
-set slice_port_offset  {ss -13 ff -10}
 
-# Extraction gave the top's clock trees about 12% less delay than the
-# global-route estimate that the tree delays are set on, so the
-# partition's share of each target is scaled up by its inverse.
-set clock_estimate_scale 0.88
+# Stations are set this far (ps) ahead of the port registers. The output
+# hold budget counts from the partition's mean, so a late station eats it
+# first, while an early one only takes setup margin, of which the route
+# bounds below keep enough.
+set station_lead       8
+
+# Extraction gives the top's clock trees less delay than the global-route
+# estimate that the tree delays are set on, by 9.5% at SS and 12% at FF
+# from the branch roots to the stations. The partition's share of each
+# target is scaled up by the inverse.
+set clock_estimate_scale {ss 0.905 ff 0.88}
 
 # ----------------------------------------------------------------------
 # Repair
@@ -104,10 +111,19 @@ set clock_estimate_scale 0.88
 # 15% of the cells is near the budget of a tenth of the top's own cell
 # area. The hold buffers (HB*) are freed for hold repair alone, since a
 # port path into a late register needs about 50 ps at the slow corner.
+# Hold is repaired to 3 ps, because 5 ps took the top's hold buffers over
+# a tenth of its cell area, and extraction read only about 2 ps below the
+# global-route estimate at FF.
 set setup_margin       10
-set hold_margin        5
+set hold_margin        3
 set hold_buffer_limit  15
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routes to and from the partitions are held to the partition's port
+# budgets less this margin, which covers the wire inside the partition
+# and the estimate's error against extraction (up to 10 ps).
+set slice_sdc          constraints/rf_slice_func.sdc
+set route_budget_margin 20
 
 # ----------------------------------------------------------------------
 # Routing

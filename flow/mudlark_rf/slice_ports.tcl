@@ -1,15 +1,21 @@
 # ----------------------------------------------------------------------
 # slice_ports.tcl             Clock latency of the partition's port registers
 # ----------------------------------------------------------------------
-# Run in the partition's own session on its routed database. The figures
-# set slice_port_offset in the top's settings.
+# Run in the partition's own session on its latest database. The offsets
+# of the port registers from the latest register go to the file named by
+# SLICE_PORTS_OUTPUT, which the top's stages read.
 source flow/common/load.tcl
 
+# A partition that is only placed has no parasitics and an ideal clock
 set spef [file rootname $::env(INPUT)].spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
+if {[file exists $spef]} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+    read_tree_constraints
+} else {
+    estimate_parasitics -placement
 }
-read_tree_constraints
 
 proc clock_arrival {corner pin} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -48,12 +54,26 @@ proc clock_pins {pins} {
 # Figures
 # ----------------------------------------------------------------------
 set groups [list outputs [clock_pins $outputs] inputs [clock_pins $inputs] \
-                 all [all_registers -clock_pins]]
+                 ports [clock_pins [concat $outputs $inputs]] all [all_registers -clock_pins]]
+set offsets {}
 foreach corner {ss ff} {
     foreach {group pins} $groups {
         set times [lsort -real [lmap pin $pins {clock_arrival $corner $pin}]]
+        set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         puts [format "slice_ports: %s %-7s %5d registers, %.1f to %.1f ps, mean %.1f ps" \
-            $corner $group [llength $times] [lindex $times 0] [lindex $times end] \
-            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+            $corner $group [llength $times] [lindex $times 0] [lindex $times end] $mean]
+        dict set means $group $mean
+        dict set latest $group [lindex $times end]
     }
+    dict set offsets $corner [format %.1f [expr {[dict get $means ports] - [dict get $latest all]}]]
+}
+
+# ----------------------------------------------------------------------
+# Offsets for the top
+# ----------------------------------------------------------------------
+if {[info exists ::env(SLICE_PORTS_OUTPUT)]} {
+    set channel [open $::env(SLICE_PORTS_OUTPUT) w]
+    puts $channel "set slice_port_offset {$offsets}"
+    close $channel
+    puts "slice_ports: offsets $offsets written to $::env(SLICE_PORTS_OUTPUT)"
 }
