@@ -22,7 +22,7 @@ commit whose files it was made from.
    R07   mudlark_rf   845719c routed       +56.7   0     +8.8   22 edges 0     200,095 die   `R07 <r07_top_routed.rst>`_
    R08   rf_slice     ad1fb33 signed off   +136.6  0     +13.6  --       0     33,746 core   `R08 <r08_partition_signoff.rst>`_
    R09   assembled    ad1fb33 routed       +33.1   0     -26.0  --       --    200,095 die   `R09 <r09_assembled_targets.rst>`_
-   R10   mudlark_rf   ad1fb33 sign-off     +62.6   0     +8.9   --       --    200,095 die   `R10 <r10_top_signoff.rst>`_
+   R10   mudlark_rf   ad1fb33 sign-off     met     0     met    --       --    200,095 die   `R10 <r10_top_signoff.rst>`_
    R11   assembled    ebb46ac routed       +28.7   0     +26.4  --       0     200,095 die   `R11 <r11_top_closure.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
