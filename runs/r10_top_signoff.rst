@@ -24,6 +24,7 @@ of R08 as its hardened block. These lines were printed as it went.
    FAIL  ir           0 of 2 items passed, 5573 s
            fail drop/VDD: 8.7494 % (at most 2), 61.2 mV at u_slice1 (312.066, 396.664)
            fail drop/VSS: 9.5637 % (at most 2), 66.9 mV at u_slice3 (312.066, 132.92)
+   PASS  routing      6 of 6 items passed, 6928 s
 
 The structure failure is the 38 AXI input bits that the register map never
 reads (address bits 1:0, write data bits 31:1 and their strobes) and the low
@@ -40,8 +41,8 @@ the same x. The cause has not been analysed yet; the first suspects are the
 joins between the top's M7 straps and the mirrored copies' M6 supply pins,
 and the width of the M8 and M9 straps for 190 mW under 20 points.
 
-At the time of writing the routing, DRC, levels, goals and record checks had
-not finished. The slack, clocks and constraint checks passed on this layout
+At the time of writing the DRC, levels, goals and record checks had not
+finished. The slack, clocks and constraint checks passed on this layout
 although the project's flat target checks (R09) found hold misses, because
 the command times the top against the partitions' Liberty views and counts
 only the top's own registers in its skew. The layout of R11 has not been
