@@ -194,9 +194,12 @@ partition budgets are in the Mudlark-RF block specification, section 8.2.
 8. Power
 ========
 
-The block is fed at its M9 straps. Its static IR drop is computed from supply
-points on M9 at a 100 um pitch in both directions, so the chip must connect
-the block's M9 grid at least that densely. The block takes 3% of the supply
+The block is fed at its M9 straps, which are 1.8 um wide at a 6 um pitch
+for each rail. Its static IR drop is computed from bump sites of 16 um x
+16 um, one every 100 um in x and in y for each rail, with the VDD and VSS
+rows alternating 50 um apart and the array centred on the block (Mudlark-RF
+specification, section 7). The chip must connect the block's M9 grid at
+least that densely, over landings at least that large. The block takes 3% of the supply
 per rail (1% inside each partition and 2% in the top), and any drop above M9
 is the chip's. Each active SRAM is counted at 2.5 mW (estimate), 80 mW for
 the 32 SRAMs. The block's total power is the top's sign-off power figure,

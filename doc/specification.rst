@@ -467,15 +467,24 @@ cross the SRAMs and join their M4 supply rails. In the top, rails and M5 and
 M6 straps serve the spine's cells and stop at the partitions' halos. M7, M8
 and M9 straps run over the whole die, the M7 straps are joined to the
 partitions' M6 straps where they cross, and M9 carries the top's supply pins.
-Top signals stay on M1 to M7.
+Top signals stay on M1 to M7, so M8 and M9 carry supply alone: their straps
+are 1.8 um wide with 1.2 um between VDD and VSS, at a 6 um pitch. That is
+the widest strap below the technology's two-cut width of 1.805 um, at the
+least spacing that the rules give wide metal, and it keeps the sheet
+resistance of the thin top metal low enough for the bumps' current to spread
+(run R12).
 
 The static IR drop limit is 3% of the supply per rail for the assembled
 design. The drops of the two levels add, so the limit is shared as 1% inside
 each partition, measured from its M6 supply pins, and 2% in the top, measured
 from the supply points to the partitions' pins and the top's cells. The top's
-drop is computed from supply points on M9 at a 100 um pitch in both
-directions, which stand for the chip's upper grid, and not from each strap
-end.
+drop is computed from the bump sites of the chip's upper grid, and not from
+each strap end. Each rail has a site every 100 um in x and in y; the VDD and
+VSS rows alternate 50 um apart, and the array is centred on the die. A site
+is a landing of 16 um x 16 um that feeds every M9 strap of its rail that it
+covers, along the whole covered length. A site modelled as a single point
+on one strap overstates the drop, since the whole site current then crowds
+into a short piece of one thin strap (run R12).
 
 Power comes from the activity of the workload run. Each active SRAM is counted
 at 2.5 mW (estimate), which is 20 mW per slice and 80 mW for the block. The

@@ -6,13 +6,14 @@ SIGNOFF_RUN   = build/signoff_run
 SIGNOFF_JOBS ?= 8
 
 # Steps in the order they run, each with the steps that must pass first
-SIGNOFF_STEPS = build-rf_slice build-mudlark_rf signoff-rf_slice signoff-mudlark_rf \
+SIGNOFF_STEPS = build-rf_slice build-mudlark_rf power-sources signoff-rf_slice signoff-mudlark_rf \
                 check-targets check-scan sim-fourstate check-floorplan-rf_slice \
                 equiv-rf_slice equiv-mudlark_rf
 
 needs_build-mudlark_rf           = build-rf_slice
 needs_signoff-rf_slice           = build-rf_slice
-needs_signoff-mudlark_rf         = build-mudlark_rf
+needs_signoff-mudlark_rf         = build-mudlark_rf power-sources
+needs_power-sources              = build-mudlark_rf
 needs_check-targets              = build-rf_slice build-mudlark_rf
 needs_check-scan                 = build-rf_slice build-mudlark_rf
 needs_sim-fourstate              =
@@ -104,6 +105,7 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-step-build-rf_slice
 	-$(MAKE) --no-print-directory signoff-step-build-mudlark_rf
 	-$(MAKE) --no-print-directory signoff-step-signoff-rf_slice
+	-$(MAKE) --no-print-directory signoff-step-power-sources
 	-$(MAKE) --no-print-directory signoff-step-signoff-mudlark_rf
 	-$(MAKE) --no-print-directory signoff-step-check-targets
 	-$(MAKE) --no-print-directory signoff-step-check-scan
@@ -124,3 +126,28 @@ signoff-summary:
 	        echo "Mudlark-RF is not signed off"; else echo "Mudlark-RF is signed off"; fi; \
 	} | tee $(SIGNOFF_RUN)/summary.txt
 	@! grep -qvE '^[^ ]+ +(PASS|SIGNOFF PASS|SIGNOFF OPEN)$$' $(SIGNOFF_RUN)/verdicts.txt
+
+# ----------------------------------------------------------------------
+# Supply points of the top
+# ----------------------------------------------------------------------
+# The sign-off configuration includes the top's supply points, generated
+# from its grid into the build folder. 'make power-sources' writes them
+# there and 'make power-sources-commit' copies them to the committed file,
+# which the sign-off run compares with the built one ([[rebuilt]]).
+POWER_SOURCES     = signoff/mudlark_rf.sources.toml
+POWER_SOURCES_NEW = build/power/mudlark_rf.sources.toml
+
+$(POWER_SOURCES_NEW): build/mudlark_rf/2_4_pdn.odb scripts/power/sources.tcl
+	@mkdir -p $(dir $@)
+	INPUT=$< OUTPUT=$@ $(call pnr_run,scripts/power/sources.tcl,build/power/sources.log)
+
+.PHONY: power-sources power-sources-commit
+power-sources: $(POWER_SOURCES_NEW)
+
+power-sources-commit: $(POWER_SOURCES_NEW)
+	cp $< $(POWER_SOURCES)
+
+signoff-step-power-sources:
+	$(call signoff_start,power-sources)
+	$(MAKE) --no-print-directory power-sources
+	$(call signoff_pass,power-sources)

@@ -21,8 +21,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -fo
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch $upper_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch $top_pitch   -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch $top_pitch   -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -56,7 +56,14 @@ set pin_corner_gap     1.08
 set rail_pitch         0.54
 set strap_pitch        5.4
 set upper_pitch        10.8
-set top_pitch          21.6
+# M8 and M9 carry only supply. Their straps are as wide as the deck's
+# rules allow without a second cut rule (1.8 um, under the 1.805 um width
+# where the technology asks for two cuts) at the least spacing for wide
+# metal (1.0 um, taken as 1.2), so that the thin top metal spreads the
+# bumps' current with the least sheet resistance.
+set top_pitch          6.0
+set top_width          1.8
+set top_spacing        1.2
 
 # ----------------------------------------------------------------------
 # Scan

@@ -1,56 +1,136 @@
 # ----------------------------------------------------------------------
-# sources.tcl                 M9 supply points at the bump pitch
+# sources.tcl                 Supply points of the bump sites on M9
 # ----------------------------------------------------------------------
-# Prints the top's supply points for the sign-off configuration: one point
-# on each supply's M9 strap nearest every node of a square grid at the
-# bump pitch. The points stand for the bumps of the chip's upper grid.
+# Writes the top's supply points for the sign-off configuration, as a TOML
+# file that the configuration includes. The points stand for the bumps of
+# the chip's upper grid, as the specification states them (section 7):
+#
+# - each rail has a bump site every 100 um in x and in y, and the VDD and
+#   VSS rows alternate 50 um apart, so that no two sites overlap;
+# - the array is centred on the die;
+# - a site is a square landing of 16 um, and it feeds every M9 strap of
+#   its rail that it covers, along the whole of the covered length.
+#
+# A point feeds a piece of strap about as long as the strap is wide, so
+# the covered length is given as points at that spacing.
+#
+# INPUT is a database or DEF of the top with its grid, OUTPUT the TOML file.
 set pitch 100.0
+set site  16.0
 
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
+if {[file extension $::env(INPUT)] eq ".odb"} {
+    read_db $::env(INPUT)
+} else {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    read_def $::env(INPUT)
 }
-read_def $::env(INPUT)
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set width  [expr {[$die xMax] / double($scale)}]
-set height [expr {[$die yMax] / double($scale)}]
+set width  [expr {([$die xMax] - [$die xMin]) / double($scale)}]
+set height [expr {([$die yMax] - [$die yMin]) / double($scale)}]
 
-foreach net_name {VDD VSS} {
+# Site centres: columns at the pitch, rows at half the pitch, both centred
+proc centres {length step margin} {
+    set count [expr {int(floor(($length - 2 * $margin) / $step)) + 1}]
+    set first [expr {($length - ($count - 1) * $step) / 2.0}]
+    set list {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend list [expr {$first + $i * $step}]
+    }
+    return $list
+}
+set columns [centres $width  $pitch         [expr {$site / 2}]]
+set rows    [centres $height [expr {$pitch / 2}] [expr {$site / 2}]]
+
+# M9 straps of a net, as {x0 y0 x1 y1} in microns
+proc straps {block net_name scale} {
     set net [$block findNet $net_name]
-    set straps {}
+    if {$net eq "NULL"} {
+        error "sources: no net $net_name"
+    }
+    set list {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend list [list [expr {[$box xMin] / double($scale)}] [expr {[$box yMin] / double($scale)}] \
+                               [expr {[$box xMax] / double($scale)}] [expr {[$box yMax] / double($scale)}]]
         }
     }
-    if {![llength $straps]} {
+    if {![llength $list]} {
         error "sources: $net_name has no M9 strap"
     }
+    return $list
+}
 
+# Points along each strap piece that a site covers
+proc site_points {straps cx cy half} {
     set points {}
-    for {set y [expr {$pitch / 2}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-        for {set x [expr {$pitch / 2}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-            # Nearest strap centre line to the grid node
-            set best ""
-            foreach strap $straps {
-                lassign $strap x0 y0 x1 y1
-                set cx [expr {min(max($x * $scale, $x0), $x1)}]
-                set cy [expr {min(max($y * $scale, $y0), $y1)}]
-                if {$x1 - $x0 > $y1 - $y0} {
-                    set cy [expr {($y0 + $y1) / 2.0}]
-                } else {
-                    set cx [expr {($x0 + $x1) / 2.0}]
-                }
-                set distance [expr {hypot($cx - $x * $scale, $cy - $y * $scale)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $cx $cy]
-                }
+    foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set ax0 [expr {max($x0, $cx - $half)}]
+        set ax1 [expr {min($x1, $cx + $half)}]
+        set ay0 [expr {max($y0, $cy - $half)}]
+        set ay1 [expr {min($y1, $cy + $half)}]
+        if {$ax1 <= $ax0 || $ay1 <= $ay0} continue
+        if {$x1 - $x0 < $y1 - $y0} {
+            # Vertical strap: points on its centre line
+            set step  [expr {$x1 - $x0}]
+            set fixed [expr {($x0 + $x1) / 2.0}]
+            set from $ay0
+            set to   $ay1
+        } else {
+            set step  [expr {$y1 - $y0}]
+            set fixed [expr {($y0 + $y1) / 2.0}]
+            set from $ax0
+            set to   $ax1
+        }
+        set count [expr {max(1, int(ceil(($to - $from) / $step)))}]
+        set spacing [expr {($to - $from) / $count}]
+        for {set i 0} {$i < $count} {incr i} {
+            set along [expr {$from + ($i + 0.5) * $spacing}]
+            if {$x1 - $x0 < $y1 - $y0} {
+                lappend points [format {["M9", %.3f, %.3f]} $fixed $along]
+            } else {
+                lappend points [format {["M9", %.3f, %.3f]} $along $fixed]
             }
-            lappend points [format {["M9", %.3f, %.3f]} \
-                [expr {[lindex $best 1] / $scale}] [expr {[lindex $best 2] / $scale}]]
         }
     }
-    puts "sources.$net_name = \[[join $points {, }]\]"
+    return $points
 }
+
+set out [open $::env(OUTPUT) w]
+puts $out "# Generated by scripts/power/sources.tcl (make power-sources) from the"
+puts $out "# top's grid; do not edit. Bump sites of [format %g $site] um, [format %g $pitch] um apart on each rail,"
+puts $out "# VDD and VSS rows alternating, the array centred on the die."
+puts $out "\[power\]"
+set half [expr {$site / 2}]
+foreach net_name {VDD VSS} parity {0 1} {
+    set net_straps [straps $block $net_name $scale]
+    set points {}
+    set sites 0
+    set row_index 0
+    foreach cy $rows {
+        if {$row_index % 2 == $parity} {
+            foreach cx $columns {
+                set here [site_points $net_straps $cx $cy $half]
+                if {![llength $here]} {
+                    error "sources: the $net_name site at $cx $cy covers no strap"
+                }
+                lappend points {*}$here
+                incr sites
+            }
+        }
+        incr row_index
+    }
+    puts $out "# $net_name: $sites sites, [llength $points] points"
+    puts $out "sources.$net_name = \["
+    for {set i 0} {$i < [llength $points]} {incr i 4} {
+        puts $out "    [join [lrange $points $i [expr {$i + 3}]] {, }],"
+    }
+    puts $out "\]"
+    puts "sources: $net_name $sites sites, [llength $points] points"
+}
+close $out
