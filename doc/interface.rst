@@ -300,6 +300,11 @@ dispatch register takes the operation word and the three slots, with zero for
 each source that is not valid. Operations therefore leave each slice in the
 order in which they were issued.
 
+Outside a core reset the dispatch register loads only at a dispatch, so
+while ``opnd_valid`` is low, ``opnd_op`` and ``opnd_data`` hold the values of
+the last dispatch. A core reset clears ``opnd_op``, and ``opnd_data`` has no
+defined value from a reset until the first dispatch after it.
+
 6.4 Events
 ----------
 

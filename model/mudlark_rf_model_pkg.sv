@@ -324,6 +324,7 @@ package mudlark_rf_model_pkg;
     bit       steal_enable;
     longint   conflict_cycles;
     longint   steal_cycles;
+    longint   allocations;
 
     // dispatches due at the top operand register
     int       predicted_serial [$];
@@ -368,6 +369,7 @@ package mudlark_rf_model_pkg;
       steal_enable    = 1;
       clears_on_event = 0;
       clear_pending   = 0;
+      allocations     = 0;
       reset();
       clear_counts();
     endfunction
@@ -542,6 +544,7 @@ package mudlark_rf_model_pkg;
         allocate_index           = (allocate_index + 1) % collectors;
         early_returns.push_back(cycle);
         late_returns.push_back(cycle);
+        allocations++;
       end
 
       // older collectors by age, then the head if it may steal

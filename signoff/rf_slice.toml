@@ -84,3 +84,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in and stitched after placement"
+
+# ----------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "rf_slice_tb"
+files    = ["model/mudlark_rf_model_pkg.sv", "tb/rf_slice_tb.sv"]
+plusargs = ["+test=workload +seed=1", "+test=no_steal +seed=2", "+test=own_write +seed=3", "+test=reset +seed=4"]
