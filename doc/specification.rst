@@ -219,7 +219,8 @@ latest database. Each partition copy's port groups are bounded during the
 top's repair by a maximum delay whose slack is the budget's margin less
 20 ps, so that the top's buffering keeps to the partition's budgets. Flat
 timing of the assembled design then gave 572 ps of core insertion and 44 ps
-of skew at SS (run R11).
+of skew at SS (run R11), and 594 ps and 61 ps after the M8 and M9 supply
+straps of section 7 were widened (run R12).
 
 3.3 Hold between stations and partition ports
 ---------------------------------------------

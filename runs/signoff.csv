@@ -1,4 +1,30 @@
 name,figure,value
+mudlark_rf,bench_axi_reset_operand_bits_per_cycle,3072
+mudlark_rf,bench_conflict_operand_bits_per_cycle,2240.7
+mudlark_rf,bench_cycles,3698
+mudlark_rf,bench_issue_latency_cycles,7
+mudlark_rf,bench_no_steal_operand_bits_per_cycle,3072
+mudlark_rf,bench_one_port_operand_bits_per_cycle,2634.7
+mudlark_rf,bench_operand_bits_per_cycle,3072
+mudlark_rf,bench_skewed_operand_bits_per_cycle,1764.5
+mudlark_rf,bench_slice_operand_bits_per_cycle,768
+mudlark_rf,bench_stall_max_outstanding,13
+mudlark_rf,bench_stall_operand_bits_per_cycle,579.1
+mudlark_rf,bench_workload_end_ns,4503.1
+mudlark_rf,bench_workload_start_ns,738.1
+mudlark_rf,cell_area_um2,4372.45
+mudlark_rf,core_area_um2,199278
+mudlark_rf,die_area_um2,200095
+mudlark_rf,excepted_endpoints,8
+mudlark_rf,exceptions,5
+mudlark_rf,hold_slack_ns,0.008247
+mudlark_rf,max_delays_ns,0.625
+mudlark_rf,period_ns,1.25
+mudlark_rf,power_mw,208.238
+mudlark_rf,setup_slack_ns,0.037809
+mudlark_rf,synth_cells,14941
+mudlark_rf,timed_endpoints,28914
+mudlark_rf,wire_length_um,615470
 rf_slice,bench_axi_reset_operand_bits_per_cycle,3072
 rf_slice,bench_conflict_operand_bits_per_cycle,2240.7
 rf_slice,bench_cycles,3698
