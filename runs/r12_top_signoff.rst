@@ -81,9 +81,12 @@ passes every chain, 8 in the partition and 38 in the top.
    ====================================== ================= =================
 
 The clock reaches the partitions' pins about 6 ps later than in R11 and the
-core insertion has 6.5 ps left below its 600 ps limit. The dense M8 over the
-M7 clock trunk adds capacitance to it, which is the likely cause; it has not
-been measured apart from run-to-run variation. The worst partition budget is
+core insertion has 6.5 ps left below its 600 ps limit. After the tree was
+built the arrival at the partitions' pins was 1 ps earlier than in R11, and
+in the extracted layout the three trunk nets carry 3% to 24% more
+capacitance than in R11 (18.9, 16.4 and 15.6 fF against 18.4, 13.3 and
+15.1 fF). The dense M8 over the M7 trunk is the likely cause, but the two
+runs also differ in their routing, and the share of each was not measured. The worst partition budget is
 the minimum of ``opnd_data`` of u_slice2 at SS, with 2.4 ps left. The DRC
 deck ran on a fifth of the windows, as the command draws them; the other
 windows were not checked.
