@@ -41,9 +41,11 @@ PNR_CTS_ARGS ?= -max_skew 30
 # The reference is the RTL without scan_out, and the netlist copy loses
 # the same ports. scan_en is held low, so the chains are compared in
 # functional mode only. With several clocks the control rule is off, and
-# glitches and crossings are then left to other checks. The checker refuses paths through the build link
-# and inputs in its own folder, so it runs in the real folder of
-# $(EQUIV_DIR) with its inputs one level below.
+# glitches and crossings are then left to other checks. The checker refuses
+# paths through the build link and inputs in its own folder, so it runs in
+# the real folder of $(EQUIV_DIR) with its inputs one level below, and reads
+# the Liberty files by their real paths (the partition's view lies in the
+# build folder).
 EQUIV_DIR     = $(realpath $(BUILD))/equiv
 EQUIV_BUDGET ?= 3600
 
@@ -62,7 +64,7 @@ define equiv_recipe
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
