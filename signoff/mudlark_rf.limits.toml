@@ -70,3 +70,8 @@ min = 3072
 [[goal]]
 figure = "bench_max_issue_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: 378.108 x 529.2 um, four partitions and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 200095

@@ -30,3 +30,8 @@ uncertainty_ns = [0.01, 0.04]
 [[goal]]
 figure = "bench_slice_operand_bits_per_cycle"
 min = 768
+
+# Outline at RTL freeze: 132.084 x 261.9 um from 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34593
