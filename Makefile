@@ -279,6 +279,24 @@ ci:
 run:
 	INPUT=$(CHECK_DB) $(call pnr_session,$(SCRIPT))
 
+# The ends that scan_en reaches and their worst slack in the shift mode,
+# from the level's final database and the parasitics of its sign-off run,
+# which must have read the same layout
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+
+.PHONY: report-scan-enable
+report-scan-enable:
+	@mkdir -p $(BUILD)/reports
+	@for corner in ss ff; do \
+	    spef=$(SIGNOFF_OUT)/parasitics/$${corner^^}.spef; \
+	    test -f $$spef || { echo "scan enable: $$spef is missing"; exit 1; }; \
+	    if [ $$corner = ss ]; then libs="$(SYNTH_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    INPUT=$(BUILD)/6_final.odb SPEF=$$spef SDC=$(SDC_SHIFT) CORNER=$$corner LIB_FILES="$$libs" \
+	        $(call pnr_try,scripts/scan/enable_timing.tcl,$(BUILD)/reports/scan_enable_$$corner.log) \
+	        || { tail -20 $(BUILD)/reports/scan_enable_$$corner.log; exit 1; }; \
+	    grep '^ENABLE' $(BUILD)/reports/scan_enable_$$corner.log; \
+	done
+
 # ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------

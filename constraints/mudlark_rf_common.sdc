@@ -21,10 +21,15 @@ set_clock_uncertainty -hold  10 [get_clocks {core_clk axi_clk}]
 # ----------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------
-# The layout flow sets scan_en_free to 1 before reading this file, so that
-# repair sees the shift paths as well as the functional ones.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
-    # Functional and capture cycles run with scan_en low, shift with it high
+# Functional and capture cycles run with scan_en held low. The shift
+# mode sets scan_en_value to free, so that the enable's tree to every scan
+# flop and clock gate is timed at the shift period, setup and hold, at
+# every corner. The layout flow sets scan_en_free to 1 before reading this
+# file, so that repair sees the enable's paths beside the functional ones.
+set scan_en_held [expr {$scan_en_value ne "free" \
+    && !([info exists ::scan_en_free] && $::scan_en_free)}]
+if {$scan_en_held} {
+    # scan_en is 0 in every functional and capture cycle
     set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
@@ -81,10 +86,10 @@ set_input_delay  {*}$axi_clock -min 0    $axi_inputs
 set_output_delay {*}$axi_clock -max 1250 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs
 
-# Scan. Chains 0 to 36 shift on core_clk and chain 37 on axi_clk. The
-# enable settles several cycles ahead of a capture edge, so nothing is
-# kept for the outside, and its tree across the die gets a whole cycle in
-# the layout flow, where it is not held by case analysis.
+# Scan. Chains 0 to 36 shift on core_clk and chain 37 on axi_clk. In the
+# functional mode the enable is held low and its budget of 0 gives its tree
+# across the die a whole core cycle in the layout flow. In the shift mode
+# it is timed at the shift period against the tester's share of the cycle.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 37} {incr chain} {
@@ -96,7 +101,7 @@ set core_scan_out [get_ports $core_scan_out]
 set axi_scan_in   [get_ports {scan_in[37]}]
 set axi_scan_out  [get_ports {scan_out[37]}]
 
-set_input_delay  {*}$core_clock -max 0   [get_ports scan_en]
+set_input_delay  {*}$core_clock -max $scan_enable_delay [get_ports scan_en]
 set_input_delay  {*}$core_clock -min 0   [get_ports scan_en]
 set_input_delay  {*}$core_clock -max $scan_input_delay  $core_scan_in
 set_input_delay  {*}$core_clock -min 0                  $core_scan_in

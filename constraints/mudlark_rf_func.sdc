@@ -4,6 +4,7 @@
 set core_period        1250
 set axi_period         2500
 set scan_en_value      0
+set scan_enable_delay  0
 
 # The scan ports carry no functional data, so they only need a bound here.
 # A fifth of the cycle outside leaves room for the route between the north

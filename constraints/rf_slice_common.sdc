@@ -14,10 +14,15 @@ set_clock_uncertainty -hold  10 [get_clocks core_clk]
 # ----------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------
-# The layout flow sets scan_en_free to 1 before reading this file, so that
-# repair sees the shift paths as well as the functional ones.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
-    # Functional and capture cycles run with scan_en low, shift with it high
+# Functional and capture cycles run with scan_en held low. The shift
+# mode sets scan_en_value to free, so that the enable's tree to every scan
+# flop and clock gate is timed at the shift period, setup and hold, at
+# every corner. The layout flow sets scan_en_free to 1 before reading this
+# file, so that repair sees the enable's paths beside the functional ones.
+set scan_en_held [expr {$scan_en_value ne "free" \
+    && !([info exists ::scan_en_free] && $::scan_en_free)}]
+if {$scan_en_held} {
+    # scan_en is 0 in every functional and capture cycle
     set_case_analysis $scan_en_value [get_ports scan_en]
 }
 

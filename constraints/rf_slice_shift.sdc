@@ -2,7 +2,7 @@
 # rf_slice_shift.sdc          Register file slice, scan shift mode
 # ----------------------------------------------------------------------
 set core_period        10000
-set scan_en_value      1
+set scan_en_value      free
 
 # The top gives the tester 40% of the shift cycle at its own pins. One
 # nanosecond more covers the spine between those pins and the slice.

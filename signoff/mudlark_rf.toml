@@ -53,7 +53,13 @@ output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name     = ["scan_en"]
+modes    = ["func"]
 input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name     = "scan_in"
