@@ -15,9 +15,8 @@ specification and the Mudlark-RF block specification.
 
 A finding is serious where the block would return wrong values, leave lock
 step, deadlock or miss a target, and moderate otherwise. The last column names
-the testbench run or the check that covers the finding. At the time of
-writing none of these runs and checks has been made, and their results are
-recorded in runs/. The findings are listed in the next table.
+the testbench run or the check that covers the finding, and section 2 gives
+the result of each. The findings are listed in the next table.
 
 .. table:: Review findings
 
@@ -83,11 +82,71 @@ recorded in runs/. The findings are listed in the next table.
         with a skew of 0 to 3 cycles, a three-source                 keep lock step, at the lower rate.
         operation costs 3 + 4 bank cycles, and the rate
         falls to at most 4/7 operation per cycle.
-   R13  The top's IR-drop check had no power figure for    moderate  The sign-off command takes a hardened block's      top-level ir check (not run
-        the partitions' logic, so the top's grid would be            power from the block's own sign-off run (cells,    yet)
+   R13  The top's IR-drop check had no power figure for    moderate  The sign-off command takes a hardened block's      top-level ir check
+        the partitions' logic, so the top's grid would be            power from the block's own sign-off run (cells,
         loaded with the SRAMs alone.                                 clock and its eight SRAMs at 2.5 mW each) unless a
                                                                      macro power entry overrides it. The top's
                                                                      configuration must set no such entry for
                                                                      ``rf_slice``, so that its grid carries the whole
                                                                      partition.
    ==== ================================================== ========= ================================================== ==============================
+
+2. Results
+==========
+
+The testbench runs are those of the sign-off command's bench check, which
+runs the top's testbench (ten tests, random twice) at each level. Every test
+passed in the sign-off runs R08 (partition), R12 (top) and R14 (both
+levels). R08 and R12 report the same rates, and the record check of R14
+found its rates equal to them. The same tests also passed on the
+synthesized and routed netlists of both levels, from four start states, in
+R08 and R12. Runs are numbered as in Mudlark-RF runs. The next table gives
+the result of each finding and the runs it comes from.
+
+.. table:: Review results
+
+   ==== ============================================================== ========================
+   ID   Result                                                         Runs
+   ==== ============================================================== ========================
+   R1   workload passes at 3,072 operand bits per cycle with paired    R08, R12, R14
+        writebacks, which meets the goal of 3,072. Both random runs
+        pass. The rate of a conflict-free stream with random
+        writebacks is not measured by the bench (not run).
+   R2   one_port passes at 2,634.7 bits per cycle with all writebacks  R08, R12, R14
+        on one port. The lock-step check passes in every test.
+   R3   stall passes with at most 13 operations outstanding and        R08, R12, R14
+        579.1 bits per cycle, and the check of ``issue_ready`` against
+        the credit model passes. core_reset passes.
+   R4   sources and no_steal pass. no_steal gives 3,072 bits per cycle R08, R12, R14
+        with no steal counted.
+   R5   conflict passes at 2,240.7 bits per cycle. Synthesis gave      R01 and R02 (cells),
+        20,208 cells with four collectors and 22,838 with five, about  R08, R12, R14
+        2,630 cells a collector, and ``NUM_COLLECTORS`` is 5.
+   R6   The top's functional timing, with the AXI ports timed against  R12 (timing), R08, R12,
+        ``axi_clk``, passes at SS, TT and FF (setup +37.8 ps at SS,    R14
+        hold +8.2 ps at FF). The AXI insertion delay is 568.4 ps at
+        SS. core_reset passes, with AXI reads during a core reset of
+        140 cycles and after it.
+   R7   The four-state simulation passes all 15 runs of both           R14
+        testbenches. Every run of the top's testbench starts with both
+        resets low.
+   R8   core_reset passes, with core resets of 6 and 140 cycles in     R08, R12, R14
+        traffic.
+   R9   Flat hold at FF is met on every path between the top and the   R12
+        four partition copies, in both directions. The worst is
+        +123.2 ps into a partition and +57.2 ps out of one. Hold
+        buffers are 8.7% of the top's cell area and 5.2% of the
+        partition's.
+   R10  sources passes, including the directed order case, which fails R08, R12, R14
+        if the younger operation reaches the operand ports first.
+   R11  axi_reset, core_reset and the lock-step check pass. axi_reset  R08, R12, R14
+        gives 3,072 bits per cycle while the AXI reset is held.
+   R12  workload passes at 3,072 bits per cycle with the four quarters R08, R12, R14
+        of a result returned together. Skewed returns, run in
+        one_port, pass at 1,764.5 bits per cycle.
+   R13  The top's IR-drop check passes at 1.51% on VDD and 1.54% on    R12, R14 (failed in R10)
+        VSS against 2%, with each partition loaded by the 46.56 mW of
+        its own sign-off run. The top's configuration sets no macro
+        power for ``rf_slice``. On the earlier grid the check failed
+        at 8.7% and 9.6%.
+   ==== ============================================================== ========================

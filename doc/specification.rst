@@ -326,6 +326,37 @@ are listed in the next table.
 The SRAM clock pins are reached through their gates, so each gate's delay is
 part of the skew measured at those pins.
 
+5.1 Scan enable budget
+----------------------
+
+``scan_en`` is held low in the functional mode, in which capture cycles run
+at speed. In the shift mode it is left free, so that its buffer tree to the
+test enable of every scan flop and clock gate is timed at the shift period
+of 10 ns, setup and hold, at both corners. The tester and its pads take 40%
+of the shift cycle outside the block, as for the scan inputs, so the top's
+pin has 4.0 ns. The wire and buffers of the spine from the north pins to the
+farthest partition pin take well under 1 ns, so a partition pin has 5.0 ns,
+which leaves the partition 5 ns less the flop's setup for its own tree. The
+enable is launched by the tester's clock edge, so the minimum is 0 at both
+levels, against the mean clock arrival at the registers.
+
+.. table:: Scan enable budgets
+
+   ======================== ====== ============ ============ ===================================
+   Pin                      Mode   Max          Min          Purpose
+   ======================== ====== ============ ============ ===================================
+   ``mudlark_rf`` port      shift  in 4.0 ns    in 0 ps      sign-off, at the shift period
+   ``rf_slice`` pin         shift  in 5.0 ns    in 0 ps      sign-off, at the shift period
+   ``mudlark_rf`` port      func   in 0 ps      in 0 ps      layout flow only: a whole core cycle
+                                                             for the tree across the die
+   ``rf_slice`` pin         func   in 500 ps    in 0 ps      layout flow only: the top's 250 ps
+                                                             to the pin and a margin
+   ======================== ====== ============ ============ ===================================
+
+The functional budgets apply only in the layout flow, which leaves the
+enable free in both modes so that repair sees its paths; the sign-off's
+functional mode holds it at 0 by case analysis.
+
 6. Floorplan
 ============
 
@@ -333,30 +364,37 @@ part of the skew measured at those pins.
 ---------------------
 
 The partition outline follows from 50% utilization, counted as standard
-cells and SRAMs over the core area. The next table gives the area, in which
-the two lines for standard cells are placeholders.
+cells and SRAMs over the core area, with every flop counted at the size of
+the scan flop that replaces it before placement. The floorplan script
+measures the synthesized netlist and derives the outline from it. The next
+table gives the area that it measured in the build of run R08 (commit
+ad1fb33).
 
 .. table:: Partition area
 
-   ============================================= ======== ============= ============
+   ============================================= ======== ============= =============
    Item                                          Count    Unit area     Area
-   ============================================= ======== ============= ============
-   ``fakeram7_64x256``, 33.25 x 46.8 um          8        1,556 um²     12,449 um²
-   Registers, ``SDFHx1`` (estimate)              6,500    0.3645 um²    2,369 um²
-   Other cells (estimate)                        20,500   about 0.1 um² 2,050 um²
-   Total                                                                16,868 um²
-   ============================================= ======== ============= ============
+   ============================================= ======== ============= =============
+   ``fakeram7_64x256``, 33.25 x 46.8 um          8        1,556 um²     12,448.8 um²
+   Standard cells, 7,442 flops among them        22,838                 4,419.8 um²
+   Total                                                                16,868.6 um²
+   ============================================= ======== ============= =============
 
-**Placeholder.** The standard-cell area of 4,419 um² is an estimate. The cell
-area of the first synthesized netlist, with every flop counted at the size of
-its scan flop, replaces it, and the floorplan script derives the outline again
-from that figure in the same way.
+The floorplan log of that build reports these figures.
 
-At 50% the core is 33,736 um². A 1:2 rectangle of that area is 129.9 um wide.
-Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 129.924 x
-259.74 um (2,406 sites by 962 rows), 33,746 um² at 50.0%. A margin of 1.08 um
-on each side gives the partition outline of 132.084 x 261.9 um. The long edge
-faces the spine and carries all pins.
+.. code-block:: text
+
+   floorplan: 7442 flops, cells 4419.8 um2, macros 12448.8 um2
+   floorplan: core 129.924 x 259.740 um, die 132.084 x 261.900 um
+
+At 50% the core is 33,737 um². A 1:2 rectangle of that area is 129.88 um
+wide. Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is
+129.924 x 259.74 um (2,406 sites by 962 rows), 33,746 um² at 50.0%. With the
+flops at their synthesized size the same core is 48.4% full. A margin of
+1.08 um on each side gives the partition outline of 132.084 x 261.9 um. The
+long edge faces the spine and carries all pins. Run R14 rebuilt the
+partition from commit 56a219a with the same DEF, so the outline holds for
+that commit too.
 
 6.2 Partition placement
 -----------------------
@@ -530,7 +568,8 @@ budgets, against the mean clock arrival at the registers.
    ``opnd_valid``                                   both   out 800 ps  out -20 ps
    ``issue_credit``, ``evt_conflict``,              both   out 750 ps  out -20 ps
    ``evt_steal``
-   ``scan_en``, ``scan_in``                         func   in 750 ps   in 0 ps
+   ``scan_en``                                      func   in 500 ps   in 0 ps
+   ``scan_in``                                      func   in 750 ps   in 0 ps
    ``scan_out``                                     func   out 750 ps  out -20 ps
    ``scan_en``, ``scan_in``                         shift  in 5.0 ns   in 0 ps
    ``scan_out``                                     shift  out 5.0 ns  out -20 ps
