@@ -35,6 +35,9 @@ gds_run      = $(GDS_MERGE) -zz -r $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it
 PNR_CTS_ARGS ?= -max_skew 30
 
+# Repair of the routed database by laypnr's own command
+ECO_HOOK     ?= tools/eco_repair.tcl
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
