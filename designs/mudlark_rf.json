@@ -64,7 +64,8 @@
       "+test=axi_reset +seed=8",
       "+test=registers +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=short_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -703,6 +703,9 @@ and each run that sends conflict-free operations prints
    core_reset   ``rst_n`` alone in mid-traffic with a writeback in    outcomes of the core reset, the first writeback
                 every cycle, an operation and a writeback at the      read back, AXI access during and after the
                 first edge with ``rf_ready`` high                     reset
+   short_reset  twelve core resets of one and two cycles in a stream  the same outcomes after the shortest resets, the
+                or in conflicting traffic, stealing on and off        ready outputs low by the third edge, counters
+                                                                      against the model
    axi_reset    ``axi_rst_n`` alone in mid-traffic with ``STEAL_EN``  steal enable restored in all slices in one
                 cleared before it                                     cycle, lock step, first AXI access after it
    registers    all registers, byte strobes, address and data in      register map and the outcomes of the AXI cases

@@ -834,8 +834,12 @@ module mudlark_rf_tb;
     if (rst_n === 1'b0 && core_fall_edge > 0 && seen >= core_fall_edge + 2 && (rf_ready !== 1'b0 || issue_ready !== 1'b0))
       fail($sformatf("rf_ready %b issue_ready %b at edge %0d after rst_n fell, expected low by edge 3",
                      rf_ready, issue_ready, seen - core_fall_edge + 1));
+    if (core_fall_edge > 0 && seen == core_fall_edge + 2 && (rf_ready !== 1'b0 || issue_ready !== 1'b0))
+      fail($sformatf("rf_ready %b issue_ready %b at edge 3 after rst_n fell, expected low", rf_ready, issue_ready));
+    // A reset of one cycle is released before rf_ready falls, so an early
+    // rise is looked for only from the third edge after the fall
     if (core_release_pending && rst_n === 1'b1) begin
-      if (seen <= core_rise_edge + 1 && rf_ready !== 1'b0)
+      if (seen <= core_rise_edge + 1 && seen >= core_fall_edge + 2 && rf_ready !== 1'b0)
         fail($sformatf("rf_ready rose at edge %0d after rst_n rose, before the reset synchronizer released", seen - core_rise_edge + 1));
       if (seen >= core_rise_edge + 3 && rf_ready !== 1'b1)
         fail($sformatf("rf_ready is still low at edge %0d after rst_n rose, expected high by edge 4", seen - core_rise_edge + 1));
@@ -1735,11 +1739,11 @@ module mudlark_rf_tb;
   // Reset in mid-traffic. The driver holds an operation and writes one
   // row through the reset, so both land at the first edge with rf_ready
   // high. The row is then read back.
-  task automatic core_reset_in_traffic(int hold, bit control, string where);
+  task automatic core_reset_in_traffic(int hold, bit control, op_style_t ops, string where);
     int other [SOURCES];
     bit valid [SOURCES];
 
-    start_traffic(OP_STREAM, WB_PAIRED, 100000, 100, 100, control);
+    start_traffic(ops, WB_PAIRED, 100000, 100, 100, control);
     wait_edges(150 + random.below(50));
     // The probe writes hit the stream's banks, so no latency limit holds
     // until the reset is over
@@ -1770,6 +1774,9 @@ module mudlark_rf_tb;
       end
     join
 
+    // After a reset of one or two cycles rf_ready has not fallen yet
+    while (edge_number < core_fall_edge + 3)
+      @(sampled);
     while (rf_ready !== 1'b1)
       @(sampled);
     bounded_ops = control;
@@ -1789,12 +1796,37 @@ module mudlark_rf_tb;
   task automatic test_core_reset();
     preload();
     clear_counters("core reset");
-    core_reset_in_traffic(6, 1, "core reset, stealing on");
+    core_reset_in_traffic(6, 1, OP_STREAM, "core reset, stealing on");
     set_steal(0, "core reset, stealing off");
-    core_reset_in_traffic(140, 0, "core reset, stealing off");
+    core_reset_in_traffic(140, 0, OP_STREAM, "core reset, stealing off");
     check_read(ADDRESS_CONTROL, 0, "after the second core reset");
     set_steal(1, "after the second core reset");
     run_traffic(OP_MIXED, WB_MIXED, 400, 80, 50, 0, "after the core resets");
+    print_latency();
+  endtask
+
+  // Core resets of one and two cycles at random points of a stream or of
+  // conflicting traffic. Reads granted just before the reset edge of the
+  // slices are still in the bank pipeline when it releases, and the
+  // operation and writeback held through the reset land at the first edge
+  // with rf_ready high.
+  task automatic test_short_reset();
+    preload();
+    clear_counters("short reset");
+    for (int index = 0; index < 12; index++) begin
+      int        hold  = 1 + index % 2;
+      bit        steal = index < 6;
+      op_style_t ops   = (index / 2) % 3 == 1 ? OP_CONFLICT : OP_STREAM;
+      string     state = steal ? "on" : "off";
+      string     where = $sformatf("%0d-cycle core reset %0d, stealing %s", hold, index, state);
+      if (index == 6)
+        set_steal(0, where);
+      core_reset_in_traffic(hold, steal && ops == OP_STREAM, ops, where);
+    end
+    set_steal(1, "after the short resets");
+    clear_counters("after the short resets");
+    run_traffic(OP_MIXED, WB_MIXED, 400, 80, 50, 0, "after the short resets");
+    check_counters("after the short resets");
     print_latency();
   endtask
 
@@ -2205,17 +2237,18 @@ module mudlark_rf_tb;
     check_read(ADDRESS_STATUS, 0, "power on");
 
     case (test_name)
-      "workload":   test_workload();
-      "conflict":   test_conflict();
-      "no_steal":   test_no_steal();
-      "sources":    test_sources();
-      "one_port":   test_one_port();
-      "stall":      test_stall();
-      "core_reset": test_core_reset();
-      "axi_reset":  test_axi_reset();
-      "registers":  test_axi_registers();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "conflict":    test_conflict();
+      "no_steal":    test_no_steal();
+      "sources":     test_sources();
+      "one_port":    test_one_port();
+      "stall":       test_stall();
+      "core_reset":  test_core_reset();
+      "short_reset": test_short_reset();
+      "axi_reset":   test_axi_reset();
+      "registers":   test_axi_registers();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     stop_traffic();
