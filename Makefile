@@ -121,10 +121,11 @@ synth: $(BUILD)/1_synth.v
 # script is the level's own where it has one, else the common one.
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
 
-# $(1) output, $(2) script name, $(3) input, $(4) environment
+# $(1) output, $(2) script name, $(3) input, $(4) environment, $(5) other
+# files that the stage reads
 define layout_stage
 $(STAMPS)/$(1).sum: $(3) partitions FORCE
-	$$(call stamp,$$@,$(3) $$(call sourced,$(call stage_script,$(2))) $(COMMON_TCL) $(MACRO_VIEWS),$(LEF_FILES) $(LIB_FILES) $(4))
+	$$(call stamp,$$@,$(3) $(5) $$(call sourced,$(call stage_script,$(2))) $(COMMON_TCL) $(MACRO_VIEWS),$(LEF_FILES) $(LIB_FILES) $(4))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -148,15 +149,20 @@ BACK_END_ENV  = FAST_LIB_FILES="$(FAST_LIBS)" CTS_ARGS="$(PNR_CTS_ARGS)"
 $(eval $(call layout_stage,4_cts,cts,$(BUILD)/3_place.odb,$(BACK_END_ENV)))
 $(eval $(call layout_stage,5_1_groute,global_route,$(BUILD)/4_cts.odb,$(BACK_END_ENV)))
 $(eval $(call layout_stage,5_route,route,$(BUILD)/5_1_groute.odb,$(BACK_END_ENV)))
-$(eval $(call layout_stage,6_final,final,$(BUILD)/5_route.odb,$(BACK_END_ENV)))
 
-.PHONY: floorplan global_place place cts global_route route final
+# What is left after routing is repaired on the routed database, by the
+# repair that the tools' include names
+$(eval $(call layout_stage,5_2_eco,eco,$(BUILD)/5_route.odb,$(BACK_END_ENV) ECO_HOOK=$(ECO_HOOK),$(ECO_HOOK)))
+$(eval $(call layout_stage,6_final,final,$(BUILD)/5_2_eco.odb,$(BACK_END_ENV)))
+
+.PHONY: floorplan global_place place cts global_route route eco final
 floorplan:    $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_2_stitch.odb
 place:        $(BUILD)/3_place.odb
 cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_groute.odb
 route:        $(BUILD)/5_route.odb
+eco:          $(BUILD)/5_2_eco.odb
 final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # ----------------------------------------------------------------------

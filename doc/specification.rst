@@ -208,19 +208,26 @@ The skew figures are measured over the assembled design by the project's
 flat clock script, because the sign-off command counts only a level's own
 registers.
 
-As built, the trunk is three LVT buffers placed by hand down the spine, and
-the tree builder builds only the station, spine and AXI trees below the
-branch roots. The delay chains that bring each station tree to its
-partition's port registers are LVT like the partition's own tree, so that
-they track it from FF to SS, and they are aimed at both corners with the
-stations 8 ps ahead of the port registers. The port registers' offsets from
+As built, the trunk is two LVT buffers placed by hand, one beside the clock
+pin and one at the die centre, joined by one hop of wide, spaced wire (M7
+at 0.16 um, five times the least width, with 0.1 um of spacing), and the
+tree builder builds only the station, spine and AXI trees below the branch
+roots. The wide wire keeps the trunk's delay independent of the routing
+beside it, and one hop of it is faster than two hops of the least width.
+The delay chains that bring each station tree to its partition's port
+registers are LVT like the partition's own tree, so that they track it
+from FF to SS, and they are aimed at both corners with the stations 16 ps
+ahead of the port registers. A delay buffer moves a station by about
+10 ps and one chain serves both corners, so the lead covers a station
+that lands a step late at one corner. The port registers' offsets from
 the partition's clock pin are measured by the flow from the partition's
 latest database. Each partition copy's port groups are bounded during the
 top's repair by a maximum delay whose slack is the budget's margin less
 20 ps, so that the top's buffering keeps to the partition's budgets. Flat
 timing of the assembled design then gave 572 ps of core insertion and 44 ps
 of skew at SS (run R11), and 594 ps and 61 ps after the M8 and M9 supply
-straps of section 7 were widened (run R12).
+straps of section 7 were widened (run R12), with three buffers and two
+hops of wire of the least width in the trunk.
 
 3.3 Hold between stations and partition ports
 ---------------------------------------------

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 SIGNOFF_RUN   = build/signoff_run
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 
 # Steps in the order they run, each with the steps that must pass first
 SIGNOFF_STEPS = build-rf_slice build-mudlark_rf power-sources signoff-rf_slice signoff-mudlark_rf \
@@ -97,16 +97,17 @@ signoff-step-equiv-rf_slice signoff-step-equiv-mudlark_rf: signoff-step-equiv-%:
 # ----------------------------------------------------------------------
 # Run and summary
 # ----------------------------------------------------------------------
-# Every step runs, in order, whatever the one before gave. Any failure
-# makes the exit status non-zero. An open sign-off is not signed off, but
+# Every step runs, in order, whatever the one before gave. The two
+# sign-off runs share no files and go side by side. Any failure makes the
+# exit status non-zero. An open sign-off is not signed off, but
 # it is no failure.
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
 	-$(MAKE) --no-print-directory signoff-step-build-rf_slice
 	-$(MAKE) --no-print-directory signoff-step-build-mudlark_rf
-	-$(MAKE) --no-print-directory signoff-step-signoff-rf_slice
 	-$(MAKE) --no-print-directory signoff-step-power-sources
-	-$(MAKE) --no-print-directory signoff-step-signoff-mudlark_rf
+	-$(MAKE) --no-print-directory -k -j2 --output-sync=target \
+	    signoff-step-signoff-rf_slice signoff-step-signoff-mudlark_rf
 	-$(MAKE) --no-print-directory signoff-step-check-targets
 	-$(MAKE) --no-print-directory signoff-step-check-scan
 	-$(MAKE) --no-print-directory signoff-step-sim-fourstate

@@ -46,6 +46,13 @@ for {set hop 0} {$hop <= $hops} {incr hop} {
     set trunk [add_clock_buffer clk_trunk_$hop $trunk_buffer $trunk $centre_x $y]
 }
 
+create_ndr -name clock_trunk -width $trunk_wire_width -spacing $trunk_wire_spacing
+foreach net [$block getNets] {
+    if {[string match clk_trunk_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
 # ----------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------
@@ -92,6 +99,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
 }
 
 set spine [add_clock_buffer clk_spine $branch_buffer $trunk $centre_x $centre_y]
+assign_ndr -ndr clock_trunk -net clk_spine
 move_loads [dict get $members spine] $spine
 lappend tree_nets clk_spine axi_clk
 puts [format "cts: branch clk_spine, %d registers" [llength [dict get $members spine]]]

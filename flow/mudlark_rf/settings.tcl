@@ -80,18 +80,28 @@ set scan_exclude       {u_core_reset_sync.* u_axi_reset_sync.*}
 # Each slice has its own branch, which feeds its partition clock pin and
 # the registers that talk to that partition (%d is the slice). The trunk
 # runs from the clk pin down the middle of the spine to the branch roots
-# at the die centre. Trunk and branch roots are LVT, and the trunk takes
-# two long hops, to keep the insertion under 600 ps at the slow corner.
+# at the die centre. Trunk and branch roots are LVT. The trunk is one hop
+# of wide wire from a buffer at the pin to one at the centre: with wires of
+# the least width, two hops and three buffers took 17 ps more to the
+# partition pins at the slow corner, which left the core insertion 6.5 ps
+# under its 600 ps.
 # The delay buffers are LVT like the partition's own tree. RVT ones slowed
 # down more from FF to SS than the partition did, so stations matched at
 # FF came out up to 75 ps late at SS.
 set branch_members     {g_lane[%d]. slice_reset_n[%d] u_core_config.cfg_steal_en[%d]}
-set trunk_buffer       BUFx16f_ASAP7_75t_L
-set trunk_hop          132
+set trunk_buffer       BUFx24_ASAP7_75t_L
+set trunk_hop          270
 set branch_buffer      BUFx12f_ASAP7_75t_L
 set delay_buffer       BUFx4_ASAP7_75t_L
 set delay_sizes        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 set clock_wire_layer   M5
+
+# The trunk nets and the spine's branch root are routed wide and spaced,
+# so that their delay follows neither the routing beside them nor the run.
+# The widths are the next ones that each layer's width table allows above
+# the least.
+set trunk_wire_width   {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+set trunk_wire_spacing {M4 0.072 M5 0.072 M6 0.1 M7 0.1}
 
 # The partition views give the insertion over the edge at the clock pin,
 # which the branch root keeps near 20 ps. The port registers sit below the
@@ -102,8 +112,10 @@ set slice_pin_slew     20
 # Stations are set this far (ps) ahead of the port registers. The output
 # hold budget counts from the partition's mean, so a late station eats it
 # first, while an early one only takes setup margin, of which the route
-# bounds below keep enough.
-set station_lead       8
+# bounds below keep enough. The delay buffers come in steps of about ten
+# picoseconds and one size serves both corners, so a station lands up to
+# that far from its aim at one of them. The lead covers that step.
+set station_lead       16
 
 # Extraction gives the top's clock trees less delay than the global-route
 # estimate that the tree delays are set on, by 9.5% at SS and 12% at FF
@@ -124,6 +136,13 @@ set clock_estimate_scale {ss 0.905 ff 0.88}
 set setup_margin       10
 set hold_margin        3
 set hold_buffer_limit  15
+
+# The routed database is repaired on extracted wires. Hold is taken to
+# 10 ps there. The routed top of run R12 had 13 ends under 10 ps at FF and
+# 328 under 15, each of which costs about a hold buffer, and the top's hold
+# buffers already stood at 8.7% of its cells against 10%.
+set eco_setup_margin   10
+set eco_hold_margin    10
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routes to and from the partitions are held to the partition's port

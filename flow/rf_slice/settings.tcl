@@ -123,6 +123,11 @@ set scan_hold_margin   18
 set scan_port_hold_margin 32
 set hold_buffer_limit  40
 
+# The routed database is repaired on extracted wires to the margins that
+# the slice keeps at sign-off
+set eco_setup_margin   10
+set eco_hold_margin    15
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
