@@ -2,7 +2,7 @@
 Mudlark-RF integration notes
 ================================
 
-``mudlark_rf`` is a hard block of 378.108 x 528.12 um with its signal pins on
+``mudlark_rf`` is a hard block of 378.108 x 529.2 um with its signal pins on
 the north and south edges. It routes signals on M1 to M7 and carries power up
 to M9. It holds four copies of the partition ``rf_slice``, each of 132.084 x
 261.9 um, in mirrored pairs on either side of a north-south spine. The

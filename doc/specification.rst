@@ -479,14 +479,15 @@ The south edge holds 2,198 pins, 54% of the same tracks. The top also routes
 north-south on M7 over the partitions, which is left as margin.
 
 Nothing in the top crosses between the north and south pairs outside the
-spine, so the channel only separates the partitions. It is set to the two
-partition halos of 2.16 um, c = 4.32 um (16 rows), and holds no rows of its
-own, since rows that short would get no tap cells. An even number of rows
-keeps the mirrored south pair on the top's row grid with its rails on the
-right nets.
+spine, so the channel only separates the partitions. It starts from the two
+partition halos of 2.16 um, 4.32 um (16 rows), and holds no rows of its own,
+since rows that short would get no tap cells. An even number of rows keeps
+the mirrored south pair on the top's row grid with its rails on the right
+nets. The floorplan script then adds two rows at a time until the pins of
+both pairs lie on the M4 track grid, which gives c = 5.4 um (20 rows).
 
 The top is therefore 132.084 + 113.94 + 132.084 = 378.108 um wide and 261.9 +
-4.32 + 261.9 = 528.12 um tall, 199,686 um². The partitions are placed as the
+5.4 + 261.9 = 529.2 um tall, 200,095 um². The partitions are placed as the
 next table gives, with the origin at the lower left corner of each outline.
 
 .. table:: Partition placement in the top
@@ -494,8 +495,8 @@ next table gives, with the origin at the lower left corner of each outline.
    =========== ================== ============
    Instance    Origin (um)        Orientation
    =========== ================== ============
-   u_slice0    (0, 266.22)        R0
-   u_slice1    (246.024, 266.22)  MY
+   u_slice0    (0, 267.3)         R0
+   u_slice1    (246.024, 267.3)   MY
    u_slice2    (0, 0)             MX
    u_slice3    (246.024, 0)       R180
    =========== ================== ============
@@ -766,5 +767,5 @@ table, as built from the frozen RTL.
 
 The partition's core is 129.924 x 259.74 um inside a 1.08 um margin. The top
 is 132.084 + 113.94 + 132.084 um wide and 261.9 + 5.4 + 261.9 um tall. The
-channel is 5.4 um and not the 4.32 um of section 6.3, because the mirrored
-copies' pins must land on the M4 track grid of the top.
+channel is 5.4 um, as section 6.3 derives, because the mirrored copies'
+pins must land on the M4 track grid of the top.
