@@ -5,6 +5,10 @@
 SIGNOFF_RUN   = build/signoff_run
 SIGNOFF_JOBS ?= 6
 
+# After a change that moves the recorded figures, SIGNOFF_ARGS=--record
+# writes this run's figures to runs/signoff.csv, to be committed with it
+SIGNOFF_ARGS ?=
+
 # Steps in the order they run, each with the steps that must pass first
 SIGNOFF_STEPS = build-rf_slice build-mudlark_rf power-sources signoff-rf_slice signoff-mudlark_rf \
                 check-targets check-scan sim-fourstate check-floorplan-rf_slice \
@@ -67,7 +71,7 @@ signoff-step-build-mudlark_rf:
 # lines of its own that start with SIGNOFF too.
 signoff-step-signoff-rf_slice signoff-step-signoff-mudlark_rf: signoff-step-signoff-%:
 	$(call signoff_start,signoff-$*)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_RUN)/logs/signoff-$*.log; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_RUN)/logs/signoff-$*.log; \
 	    echo "exit $${PIPESTATUS[0]}" >> $(SIGNOFF_RUN)/logs/signoff-$*.log
 	@verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)( |$$)' $(SIGNOFF_RUN)/logs/signoff-$*.log \
 	    | tail -1 | cut -d' ' -f1,2); \
