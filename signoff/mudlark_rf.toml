@@ -130,6 +130,14 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous at the ports and pass two-flop synchronizers"
 
+# scan_en is free in the shift mode, so each synchronizer's first stage
+# takes its reset port through the scan flop's data input there too
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "in the shift mode the resets pass the same two-flop synchronizers as in the functional mode"
+
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
