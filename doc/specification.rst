@@ -200,13 +200,17 @@ the skew between two branches. The next table gives the clock targets.
    AXI insertion delay                                       715 ps    about 450 ps
    Skew over all core-domain flops and SRAM clock pins of    100 ps
    the assembled design
-   Skew between a station and the partition port register    15 ps
-   it talks to, at FF
+   A station clocked after the partition port register it    15 ps
+   talks to, at FF
    ========================================================= ========= ===========================
 
 The skew figures are measured over the assembled design by the project's
 flat clock script, because the sign-off command counts only a level's own
-registers.
+registers. The limit between a station and its port register binds a
+station clocked late, which takes hold slack from the output paths of
+section 3.3. A station clocked early takes setup slack from those paths and
+hold slack from the input paths, and both are measured directly by flat
+timing and by the partition's budgets in all four copies.
 
 As built, the trunk is two LVT buffers placed by hand, one beside the clock
 pin and one at the die centre, joined by one hop of wide, spaced wire (M7
@@ -476,7 +480,9 @@ over the partitions to bring them to the spine (M6 is the partitions' and M8
 carries power). At 60% of the M5 and M7 tracks they need 2,445 / 21.9 =
 111.8 um, and with a 1.08 um gap at each corner S = 113.94 um (2,110 sites).
 The south edge holds 2,198 pins, 54% of the same tracks. The top also routes
-north-south on M7 over the partitions, which is left as margin.
+north-south on M7 over the partitions, which is left as margin. The built
+top has 2,444 pins on the north edge, one fewer than counted here, because
+the AXI group has 98 pins, and the spine keeps its 113.94 um.
 
 Nothing in the top crosses between the north and south pairs outside the
 spine, so the channel only separates the partitions. It starts from the two

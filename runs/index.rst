@@ -28,6 +28,8 @@ commit whose files it was made from.
    R12   assembled    bbfb59a routed       +47.5   0     +30.5  --       0     200,095 die   `R12 <r12_top_signoff.rst>`_
    R13   both         bbfb59a sign-off     +37.8   0     +8.2   --       0     200,095 die   `R13 <r13_clean_signoff.rst>`_
    R14   both         56a219a signed off   +37.8   0     +8.2   --       0     200,095 die   `R14 <r14_clean_signoff.rst>`_
+   R15   both         e269401 signed off   +31.1   0     +5.9   --       0     200,095 die   `R15 <r15_closure_signoff.rst>`_
+   R15   assembled    e269401 routed       +35.9   0     +31.4  --       0     200,095 die   `R15 <r15_closure_signoff.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
 The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 and of the first R12 row the sign-off command's worst corner, and that of R09 and of the assembled rows flat timing of the assembled design at SS. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives

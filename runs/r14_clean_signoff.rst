@@ -114,3 +114,8 @@ for the reasons below, and none was shown unreachable by a proof.
                                         and the allocation of that collector clears its
                                         loaded flags before any use.
    ==================================== ================================================
+
+The reason given for ``access_valid`` is wrong in one point, as R15
+records: a scratch testbench with a check on the collectors' loaded flags
+saw the false load after core resets of two cycles too, because the grant
+register that names the collector has no reset.
