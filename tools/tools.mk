@@ -12,6 +12,7 @@ PNR          ?= laypnr
 EQUIV        ?= eqcheck
 SIM          ?= poppy
 VIEWER       ?= openroad
+TIMER        ?= openroad
 GDS_MERGE    ?= klayout
 
 # ----------------------------------------------------------------------
@@ -21,12 +22,14 @@ GDS_MERGE    ?= klayout
 # when it fails, but pnr_try leaves the verdict to its caller.
 PNR_CMD      = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 VIEWER_CMD   = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit
+TIMER_CMD    = $(TIMER) -threads $(THREADS) -no_init -no_splash -exit
 
 synth_run    = $(SYNTH) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 pnr_session  = $(PNR_CMD) $(1)
 pnr_try      = $(PNR_CMD) $(1) > $(2) 2>&1
 pnr_run      = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 view_run     = $(VIEWER_CMD) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
+timer_run    = $(TIMER_CMD) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 gds_run      = $(GDS_MERGE) -zz -r $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 
 # ----------------------------------------------------------------------
