@@ -36,7 +36,15 @@ if {$scan_en_held} {
 # ----------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with abstract_view set and no driver on the
+# clocks, because the model writer would add the driver's delay to every
+# arc of the view.
+if {[info exists ::abstract_view] && $::abstract_view} {
+    set driven_inputs [all_inputs -no_clocks]
+} else {
+    set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -42,11 +42,64 @@ if {$tree_built} {
 }
 
 # ----------------------------------------------------------------------
+# Supply straps above the signal layers
+# ----------------------------------------------------------------------
+# Layers above the top signal layer carry supply alone. Their straps go
+# into the LEF whole, as the supply pins, and leave those layers free of
+# blockage so that the level above sees the grid it must join. The straps
+# are moved from the wiring to the pins in this session only.
+proc via_top_level {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [[$via getTopLayer] getRoutingLevel]
+}
+
+proc supply_straps_to_pins {block top_level} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        set straps {}
+        set above {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    if {[via_top_level $box] > $top_level} {
+                        lappend above $box
+                    }
+                } elseif {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                    lappend above $box
+                    lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        if {![llength $straps]} continue
+
+        foreach box $above {
+            odb::dbSBox_destroy $box
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            foreach strap $straps {
+                odb::dbBox_create $bpin {*}$strap
+            }
+            $bpin setPlacementStatus FIRM
+        }
+        puts "abstract: [$net getName] has [llength $straps] straps above the signal layers as its pins"
+    }
+}
+
+# ----------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------
 set output $::env(OUTPUT)
 switch [file extension $output] {
     .lef {
+        set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+        supply_straps_to_pins $block $top_level
         write_abstract_lef -bloat_occupied_layers $output
     }
     .lib {
