@@ -267,13 +267,14 @@ which binds at a release.
 6. DRC draws of the partition
 =============================
 
-The partition's GDS of this run was drawn with seeds 2, 3, 4, 5, 7 and 8
-beside the run (each ``--only drc`` with its own output folder), and each
-draw passed with no violation. Counted by their positions in the window
-files, the default draw and these six cover 185 of the 378 windows. The
-draws overlap more than independent samples would: the default draw and
-seeds 2 to 5 alone cover 167, as in R14. Seed 6 was stopped to free cores
-for the sign-off run. The other 193 windows were not checked.
+The partition's GDS of this run was drawn with seeds 2 to 5 and 7 to 14
+beside and after the run (each ``--only drc`` with its own output
+folder), and each draw passed with no violation. Counted by their
+positions in the window files, the default draw and these twelve cover
+217 of the 378 windows. The draws overlap more than independent samples
+would: the default draw and seeds 2 to 5 alone cover 167, as in R14, and
+each later draw added about five new windows. Seed 6 was stopped to free
+cores for the sign-off run. The other 161 windows were not checked.
 
 7. Open
 =======
@@ -286,7 +287,7 @@ for the sign-off run. The other 193 windows were not checked.
 * The longest conflict-free issue latency in any bench run rose from 9 to
   11 cycles, its limit, in the new ``short_reset`` run. Which operation
   after which reset gives it was not traced.
-* 193 of the partition's 378 DRC windows were not drawn.
+* 161 of the partition's 378 DRC windows were not drawn.
 * The three mutant survivors of section 5 have no test in the bench.
 
 .. image:: pictures/r15_mudlark_rf_final.png
