@@ -92,8 +92,8 @@ $(HANDOFF_SLICE)/rf_slice_budgets.txt: $(call handoff_input,rf_slice/6_final.odb
 # ----------------------------------------------------------------------
 # Flat timing and clocks of the assembled design, one session a corner,
 # from the netlists and parasitics of the hand-off itself
-HANDOFF_CORNERS  = ss ff
-HANDOFF_REPORTS  = $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_TOP)/mudlark_rf_, \
+HANDOFF_FLAT_CORNERS  = ss ff
+HANDOFF_REPORTS  = $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(addprefix $(HANDOFF_TOP)/mudlark_rf_, \
                        timing_$(corner).txt clocks_$(corner).txt)) \
                    $(HANDOFF_TOP)/mudlark_rf_targets.txt
 
@@ -116,7 +116,7 @@ $(HANDOFF_TOP)/mudlark_rf_timing_$(1).txt $(HANDOFF_TOP)/mudlark_rf_clocks_$(1).
 	    TIMING_OUTPUT=$(HANDOFF_TOP)/mudlark_rf_timing_$(1).txt CLOCK_OUTPUT=$(HANDOFF_TOP)/mudlark_rf_clocks_$(1).txt \
 	    $$(call pnr_run,scripts/handoff/flat_reports.tcl,$(HANDOFF_LOGS)/flat_reports_$(1).log)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_flat_reports,$(corner))))
+$(foreach corner,$(HANDOFF_FLAT_CORNERS),$(eval $(call handoff_flat_reports,$(corner))))
 
 # ----------------------------------------------------------------------
 # Target table
@@ -144,7 +144,7 @@ $(HANDOFF_TOP)/mudlark_rf_targets.txt: $(HANDOFF_TARGETS) scripts/handoff/target
 HANDOFF_MODES       = func shift
 HANDOFF_DOCS        = doc/interface.rst doc/integration.rst doc/specification.rst
 HANDOFF_PLACED      = $(HANDOFF_LOGS)/mudlark_rf_placed_pins.txt
-HANDOFF_BUDGET_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+HANDOFF_BUDGET_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_FLAT_CORNERS), \
                           $(HANDOFF_LOGS)/port_budgets_$(mode)_$(corner).log))
 
 $(HANDOFF_PLACED): $(call handoff_input,mudlark_rf/6_final.odb) scripts/handoff/placed_pins.tcl
@@ -164,7 +164,7 @@ $(HANDOFF_LOGS)/port_budgets_$(1)_$(2).log: $(HANDOFF_FLAT_INPUTS) \
 	$$(call handoff_flat_env,$(2)) SLICE_SDC=constraints/rf_slice_$(1).sdc TOP_SDC=constraints/mudlark_rf_$(1).sdc \
 	    $$(call pnr_try,scripts/targets/port_budgets.tcl,$$@) || true
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_FLAT_CORNERS), \
     $(eval $(call handoff_budget_session,$(mode),$(corner)))))
 
 # $(1) pin-order file, $(2) placed pins, $(3) budget file, $(4) budget logs
