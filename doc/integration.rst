@@ -14,7 +14,9 @@ latencies are defined in the Mudlark-RF interface specification.
 
 Every figure in these notes names the run that produced it. The timing
 views, clock figures, scan chains and flat timing come from the routed
-layouts of run R15.
+layouts of run R15. Run R16, the sign-off of release 1.0, rebuilt both
+layouts from a new clone with the same sign-off and target figures, and
+the hand-off files of the release were written from its layouts.
 
 1. Clocks
 =========
@@ -407,7 +409,7 @@ block. Power is computed on the activity of the testbench's workload run.
 9. Hand-off views
 =================
 
-``make handoff HANDOFF_RUN=R15`` builds the partition, its abstract and
+``make handoff HANDOFF_RUN=R16`` builds the partition, its abstract and
 timing views and the top, in that order. It then writes the hand-off files
 into ``build/handoff``, one folder for each level, and runs the consistency,
 coverage and report targets. Every view is copied or generated from the
@@ -549,25 +551,21 @@ check refuses them.
    ========================== ============================================================ ============================
    Make target                Check                                                        Result
    ========================== ============================================================ ============================
-   ``handoff-consistency``    The views of each level come from the layout of the other    partition's files match
-                              that is handed off with them, by the content of each file    (R15); the top's stamps
-                                                                                           differ, since the top's
-                                                                                           constraints changed after
-                                                                                           R15, and the top must be
-                                                                                           built again
+   ``handoff-consistency``    The views of each level come from the layout of the other    both levels consistent
+                              that is handed off with them, by the content of each file    (R16)
    ``handoff-coverage``       Every pin in the order of section 5.2 at the partition and   1,191 pins in order in
                               in each placed copy, and every partition budget held in      all four copies, 136 and
                               each copy at SS and FF in both modes                         144 budget sides held
-                                                                                           (R15)
+                                                                                           (R16)
    ``handoff-sdc-check``      A new session reads each hand-off SDC with the hand-off      within 0.26 ps of the
                               netlist and parasitics alone, and its worst slacks must      sign-off (partition) and
                               meet the reference within 0.5 ps                             0.36 ps (top), all 12
-                                                                                           files (R15)
-   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     every figure passes (R15)
+                                                                                           files (R16)
+   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     every figure passes (R16)
                               of the top's abstract, and an arc on every port of each
                               timing view
-   ``handoff-view-arcs``      Port arcs and clock insertion of each timing view beside     within 1.0 ps at SS, TT
-                              flat timing at the same corner                               and FF (R15)
+   ``handoff-view-arcs``      Port arcs and clock insertion of each timing view beside     within 1.0 ps at SS and
+                              flat timing at the same corner                               0.7 ps at TT and FF (R16)
    ========================== ============================================================ ============================
 
 10. Limits of the hand-off
@@ -583,10 +581,11 @@ The next table lists what the hand-off does not cover, with the reason.
    Timing through the SRAMs and       The SRAM has a typical-only timing and power model. Its arcs carry
    SRAM power                         a 10% derate at SS and FF, and every figure that rests on them is
                                       an estimate.
-   DRC over the whole die             The sign-off deck runs on a sample of windows. In R14 a draw took
-                                      403 of the top's 2,014 windows, and three draws covered about 850
-                                      of them. In R15 seven draws of the partition covered 185 of its
-                                      378 windows. The windows never drawn were not checked.
+   DRC over the whole die             The sign-off deck runs on a sample of windows. The partition's GDS
+                                      of R15 was drawn thirteen times, which covered 217 of its 378
+                                      windows. The top's layout of R15 and R16 had its default draw,
+                                      403 of its 2,014 windows. The windows never drawn were not
+                                      checked.
    Liberty area                       The area of each timing view is the sum of the cell areas
                                       (74,006.9 um² in R15), not the footprint of 200,095 um². The
                                       outline must be taken from the LEF.

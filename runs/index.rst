@@ -30,6 +30,8 @@ commit whose files it was made from.
    R14   both         56a219a signed off   +37.8   0     +8.2   --       0     200,095 die   `R14 <r14_clean_signoff.rst>`_
    R15   both         e269401 signed off   +31.1   0     +5.9   --       0     200,095 die   `R15 <r15_closure_signoff.rst>`_
    R15   assembled    e269401 routed       +35.9   0     +31.4  --       0     200,095 die   `R15 <r15_closure_signoff.rst>`_
+   R16   both         9ab8f36 released     +31.1   0     +5.9   --       0     200,095 die   `R16 <r16_release.rst>`_
+   R16   assembled    9ab8f36 routed       +35.9   0     +31.4  --       0     200,095 die   `R16 <r16_release.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
 The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 and of the first R12 row the sign-off command's worst corner, and that of R09 and of the assembled rows flat timing of the assembled design at SS. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
