@@ -583,9 +583,9 @@ The next table lists what the hand-off does not cover, with the reason.
                                       an estimate.
    DRC over the whole die             The sign-off deck runs on a sample of windows. The partition's GDS
                                       of R15 was drawn thirteen times, which covered 217 of its 378
-                                      windows. The top's layout of R15 and R16 had its default draw,
-                                      403 of its 2,014 windows. The windows never drawn were not
-                                      checked.
+                                      windows. The top's GDS of R16 was drawn seven times, which
+                                      covered about 1,310 of its 2,014 windows. The windows never
+                                      drawn were not checked.
    Liberty area                       The area of each timing view is the sum of the cell areas
                                       (74,006.9 um² in R15), not the footprint of 200,095 um². The
                                       outline must be taken from the LEF.

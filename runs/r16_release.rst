@@ -210,6 +210,22 @@ figures, was drawn twelve more times in R15, and the default draw and those
 cover 217 of its 378 windows. The top's layout of R15 and R16 had only its
 default draw before this run.
 
+After the run, the top's GDS of this run was drawn with seeds 2 to 7, each
+``--only drc`` with its own output folder in the same clone, and each draw
+passed with no violation (3 of 3 items each, 3,900 to 5,100 s a
+draw at three or four cores).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4035 s
+           note: the deck ran on 403 of the die's 2014 windows; --seed draws others
+           note: 360858 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Counted by the positions of the shapes in the window files, the default
+draw and these six cover about 1,310 of the top's 2,014 windows. The count
+is a little low, since it takes two or three windows of a draw as one where
+their shapes lie alike. The other windows, about 700, were not checked.
+
 5. Open
 =======
 
@@ -222,7 +238,7 @@ These weaknesses stand, as in R15 unless stated:
   +2.5 ps.
 * The testbench's issue-latency figure counts queueing behind a conflict
   (section 2).
-* 161 of the partition's 378 DRC windows and 1,611 of the top's 2,014 were
-  never drawn by the deck, so they were not checked (section 4).
+* 161 of the partition's 378 DRC windows and about 700 of the top's 2,014
+  were never drawn by the deck, so they were not checked (section 4).
 * The three surviving mutants of section 1 have no test in the top's
   testbench.
