@@ -193,12 +193,12 @@ hand-off checks were run after it, in the same build folder.
                           and FF
    ====================== ==========================================================
 
-The SDC files of the typical corner were missing from the hand-off until
-commit ac289f3. The flat-report rules of the hand-off reused the name of
-the SDC writer's corner list and cut it to SS and FF, so the TT files that
-the integration notes list were not written, and the read-back covered 8
-files, not 12. The fix touches only the hand-off rules, and the hand-off of
-this run was written after it.
+Until commit ac289f3, ``make handoff`` left the SDC files of the typical
+corner out of the folder. The flat-report rules of the hand-off reused the
+name of the SDC writer's corner list and cut it to SS and FF after the
+read-back rules had been read, so only ``make handoff-sdc-check`` wrote and
+checked the TT files. The fix touches only the hand-off rules, and the
+hand-off of this run was written after it.
 
 4. DRC draws
 ============
