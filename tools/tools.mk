@@ -41,6 +41,9 @@ PNR_CTS_ARGS ?= -max_skew 30
 # Repair of the routed database by laypnr's own command
 ECO_HOOK     ?= tools/eco_repair.tcl
 
+# Hold repair of the top before routing, with laypnr's own option
+HOLD_HOOK    ?= tools/hold_repair.tcl
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
