@@ -146,8 +146,12 @@ $(eval $(call layout_stage,3_place,place,$(BUILD)/3_2_stitch.odb))
 # The back end repairs hold at the slow and the fast corner together
 BACK_END_ENV  = FAST_LIB_FILES="$(FAST_LIBS)" CTS_ARGS="$(PNR_CTS_ARGS)"
 
-$(eval $(call layout_stage,4_cts,cts,$(BUILD)/3_place.odb,$(BACK_END_ENV)))
-$(eval $(call layout_stage,5_1_groute,global_route,$(BUILD)/4_cts.odb,$(BACK_END_ENV)))
+# The top repairs hold by the hook that the tools' include names
+HOLD_ENV_mudlark_rf = HOLD_HOOK=$(HOLD_HOOK)
+HOLD_FILES_mudlark_rf = $(HOLD_HOOK)
+
+$(eval $(call layout_stage,4_cts,cts,$(BUILD)/3_place.odb,$(BACK_END_ENV) $(HOLD_ENV_$(LEVEL)),$(HOLD_FILES_$(LEVEL))))
+$(eval $(call layout_stage,5_1_groute,global_route,$(BUILD)/4_cts.odb,$(BACK_END_ENV) $(HOLD_ENV_$(LEVEL)),$(HOLD_FILES_$(LEVEL))))
 $(eval $(call layout_stage,5_route,route,$(BUILD)/5_1_groute.odb,$(BACK_END_ENV)))
 
 # What is left after routing is repaired on the routed database, by the

@@ -82,6 +82,15 @@ modes     = ["shift"]
 output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+# Outline of release 1.1: 332.424 x 529.2 um with the spine of 68.256 um
+# that the Mudlark-RF block specification derives in section 6.3
+[[goal]]
+figure = "die_area_um2"
+max    = 175919
+
+# ----------------------------------------------------------------------
 # Macros and the hardened partition
 # ----------------------------------------------------------------------
 [[macro]]

@@ -305,8 +305,8 @@ repair_timing -setup -setup_margin $setup_margin
 # The buffer limit stands in for the area budget. Where it is reached the
 # stage goes on, and the misses left show in the reports.
 unset_dont_use [get_lib_cells $hold_cells]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-        -max_buffer_percent $hold_buffer_limit} message]} {
+source $::env(HOLD_HOOK)
+if {[catch {hold_repair $hold_margin $setup_margin $hold_buffer_limit} message]} {
     puts "cts: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells $hold_cells]

@@ -27,8 +27,8 @@ bound_partition_ports
 repair_timing -setup -setup_margin $setup_margin
 
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-    -max_buffer_percent $hold_buffer_limit
+source $::env(HOLD_HOOK)
+hold_repair $hold_margin $setup_margin $hold_buffer_limit
 set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement

@@ -11,6 +11,55 @@ source flow/mudlark_rf/slice_clock.tcl
 # ----------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# ----------------------------------------------------------------------
+# Port buffers into the stations
+# ----------------------------------------------------------------------
+# The port buffers land in a dense band under the pins, where the pin
+# wires of every layer dive to M1 and overflow the edge. Each buffer is
+# moved towards the cell on its far side, by at most port_buffer_reach,
+# so that the dives spread over the stations' rows.
+set reach [expr {round($port_buffer_reach * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffers [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $buffers] != 1} continue
+    set buffer [lindex $buffers 0]
+    if {![[$buffer getMaster] isCore] || [llength [$buffer getITerms]] > 4} continue
+
+    set far {}
+    foreach iterm [$buffer getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} continue
+        foreach peer [$other getITerms] {
+            if {[$peer getInst] ne $buffer} {
+                lappend far [$peer getInst]
+            }
+        }
+    }
+    if {![llength $far]} continue
+
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set sum_x 0
+    set sum_y 0
+    foreach inst $far {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set dx [expr {double($sum_x) / [llength $far] - $pin_x}]
+    set dy [expr {double($sum_y) / [llength $far] - $pin_y}]
+    set length [expr {hypot($dx, $dy)}]
+    if {$length < 1} continue
+    set scale [expr {min(1.0, $reach / $length)}]
+    $buffer setLocation [expr {round($pin_x + $dx * $scale)}] [expr {round($pin_y + $dy * $scale)}]
+    incr moved
+}
+puts "place: $moved port buffers moved towards their stations"
+
 repair_design
 
 detailed_placement

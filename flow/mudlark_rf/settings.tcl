@@ -18,7 +18,7 @@ set dont_use_cells {
 # specification, section 6.3. The rows stop short of the north and south
 # edges, so that the rails and their vias keep clear of the pins there.
 set site_name          asap7sc7p5t
-set spine_width        113.94
+set spine_width        68.256
 set channel_height     4.32
 set edge_margin        1.08
 set signal_layers      M2-M7
@@ -45,8 +45,8 @@ set tap_distance       25
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
-# Pins use at most this share of the tracks of both layers together.
-set pin_layers         {M5 M7}
+# Pins use at most this share of the tracks of the three layers together.
+set pin_layers         {M3 M5 M7}
 set pin_track_use      0.6
 set pin_corner_gap     1.08
 
@@ -111,11 +111,12 @@ set slice_pin_slew     20
 
 # Stations are set this far (ps) ahead of the port registers. The output
 # hold budget counts from the partition's mean, so a late station eats it
-# first, while an early one only takes setup margin, of which the route
-# bounds below keep enough. The delay buffers come in steps of about ten
-# picoseconds and one size serves both corners, so a station lands up to
-# that far from its aim at one of them. The lead covers that step.
-set station_lead       16
+# first, while an early one only takes setup margin from the output paths
+# and hold margin from the input paths, which keep over 50 ps of both. The
+# lead covers the latest registers of a station tree, up to 15 ps after
+# the tree's mean once routed, and the step of about 10 ps in which the
+# delay chain lands from its aim at one of the two corners.
+set station_lead       26
 
 # Extraction gives the top's clock trees less delay than the global-route
 # estimate that the tree delays are set on, by 9.5% at SS and 12% at FF
@@ -174,3 +175,7 @@ set place_density      0.45
 set north_box_width    24
 set north_box_depth    16
 set north_box_cells    {u_issue_broadcast.* u_axi_slave.*}
+
+# Port buffers move from the pins towards the cells that they serve by at
+# most this far (um), see place.tcl
+set port_buffer_reach  30
