@@ -6,7 +6,11 @@ The plan of Mudlark-RF was reviewed before any design work, from the
 requirements and the plan alone. The review worked concrete cases through the
 plan (ordinary operation, limits and mode changes, and the budgets) and kept
 only faults that a failing case shows. Findings R1 to R9 come from that
-review, and R10 to R13 from a second reading of the fixed plan. The plan was
+review, and R10 to R13 from a second reading of the fixed plan. Findings R14
+to R20 come from the review of the narrower spine of release 1.1 (Mudlark-RF
+block specification, sections 6.3, 7 and 8.2, with the clock sections 3.2
+and 3.3), by a reviewer who had only the requirements, those sections and
+the partition's released views. The plan was
 fixed for each finding, and the fixes are part of the Mudlark-RF interface
 specification and the Mudlark-RF block specification.
 
@@ -89,6 +93,40 @@ the result of each. The findings are listed in the next table.
                                                                      configuration must set no such entry for
                                                                      ``rf_slice``, so that its grid carries the whole
                                                                      partition.
+   R14  Spine of 65.61 um, sized by the 2,444 north pins   serious   The spine is sized by the free tracks that the     floorplan log, global route of
+        on every track of M3, M5 and M7. Each pin's wire             pin wires need below the edge, with the trunk's    run R19
+        must run south on a track that no strap closes,              tracks closed: 0.6 x (59.79 x S - 7) >= 2,444
+        2,444 of 3,916 free tracks, 62.4%, above the 60%             gives S = 68.256 um.
+        that the plan allows.
+   R15  With c = 5.4 um every partition pin lies 0.012 um  serious   None in the layout: the floorplan script already   routing and DRC of the top's
+        off the kit's M4 track grid, in both pairs, and no           lays the top's M4 grid through the pins (offset    sign-off run
+        other channel puts it on, so the wire to each pin            0.048 um). Section 6.3 now states it.
+        would need an off-grid M4 shape.
+   R16  The free tracks were counted with the least        moderate  Recounted with 0.072 um: 6 M5 and 12 M7 tracks a   section 6.3, global route of
+        spacing beside the straps. The technology asks               strap, 59.79 free tracks per um.                   run R19
+        0.072 um beside wide M5 and M7, which closes 5
+        to 6 tracks a M5 strap and 11 to 12 a M7 strap,
+        not 4 and 10.
+   R17  The table of north-south wires counts the control  moderate  The control and scan rows count all four slices,   section 6.3, global route of
+        and scan wires of the north pair alone, while                2,367 wires, 58% of the free tracks of the new     run R19
+        those of the south pair also run past it to their            spine. The pins still set the width.
+        pins at the channel: at least 46 more, 2,361 to
+        2,367.
+   R18  A station clocked 15 ps after its port register    moderate  The stations are aimed 26 ps ahead of the port     flat clock report and port
+        leaves -0.3 to -4.3 ps of hold at FF on falling              registers (16 ps before), which covers the latest  budgets of run R20, flat hold
+        data, whose SDFHx1 hold time is +1.3 to +5.3 ps,             registers of a station tree and one delay step,    at FF
+        not the -4 ps that the estimate of section 3.3               and the estimate of section 3.3 takes the falling
+        takes.                                                       hold time.
+   R19  Section 3.2 gives the figures of a trunk of three  minor     Section 3.2 now gives the built trunk and its      clock-tree target check
+        buffers and two narrow hops beside the text of the           figures, and an estimate from the views.
+        built trunk of one wide hop, and estimates 300 ps
+        of partition insertion where the view gives 310 to
+        365 ps.
+   R20  The reason for the -30 ps minimum on ``rst_n`` and minor     The reason now counts the lead of 26 ps and one    port budgets in all four
+        ``cfg_steal_en`` assumes registers up to 15 ps               delay step, up to 36 ps ahead. The value holds:    copies
+        ahead, while they hang on the station branch,                the earliest arrival at FF lies about 80 ps above
+        aimed 16 ps ahead and landing within a 10 ps step,           what the partition needs.
+        up to 26 ps.
    ==== ================================================== ========= ================================================== ==============================
 
 2. Results

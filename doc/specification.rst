@@ -195,9 +195,11 @@ the skew between two branches. The next table gives the clock targets.
    ========================================================= ========= ===========================
    Quantity                                                  Limit     Estimate at SS
    ========================================================= ========= ===========================
-   Core insertion delay                                      600 ps    about 450 ps (300 ps in the
-                                                                       partition, 150 ps trunk)
-   AXI insertion delay                                       715 ps    about 450 ps
+   Core insertion delay                                      600 ps    about 560 ps (310 to 365 ps
+                                                                       in the partition, 150 ps
+                                                                       trunk, 25 ps branch and
+                                                                       port register offset)
+   AXI insertion delay                                       715 ps    about 560 ps
    Skew over all core-domain flops and SRAM clock pins of    100 ps
    the assembled design
    A station clocked after the partition port register it    15 ps
@@ -220,18 +222,19 @@ roots. The wide wire keeps the trunk's delay independent of the routing
 beside it, and one hop of it is faster than two hops of the least width.
 The delay chains that bring each station tree to its partition's port
 registers are LVT like the partition's own tree, so that they track it
-from FF to SS, and they are aimed at both corners with the stations 16 ps
+from FF to SS, and they are aimed at both corners with the stations 26 ps
 ahead of the port registers. A delay buffer moves a station by about
 10 ps and one chain serves both corners, so the lead covers a station
-that lands a step late at one corner. The port registers' offsets from
+that lands a step late at one corner, and the latest registers of a
+station tree, which come up to 15 ps after the tree's mean once routed. The port registers' offsets from
 the partition's clock pin are measured by the flow from the partition's
 latest database. Each partition copy's port groups are bounded during the
 top's repair by a maximum delay whose slack is the budget's margin less
-20 ps, so that the top's buffering keeps to the partition's budgets. Flat
-timing of the assembled design then gave 572 ps of core insertion and 44 ps
-of skew at SS (run R11), and 594 ps and 61 ps after the M8 and M9 supply
-straps of section 7 were widened (run R12), with three buffers and two
-hops of wire of the least width in the trunk.
+20 ps, so that the top's buffering keeps to the partition's budgets. An
+earlier trunk of three buffers and two hops of wire of the least width gave
+594 ps of core insertion and 61 ps of skew at SS in flat timing (run R12).
+The trunk described here replaced it in run R15 and gave 568.9 ps and
+56.9 ps (run R16).
 
 3.3 Hold between stations and partition ports
 ---------------------------------------------
@@ -246,16 +249,20 @@ stops at the slice's branch.
    ================================================================ ==========
    Term                                                             ps
    ================================================================ ==========
-   Port register clock to output (SDFHx1, 2.9 fF), 5% early         +45
-   Wire to the station                                              +2
-   Station hold time (negative at FF)                               +4
+   Port register clock to output through QN and the output          +50
+   inverter, 5% early
+   Wire to the station                                              +1
+   Station hold time, falling data at 40 ps slew                    -5
    Hold uncertainty                                                 -10
    OCV below the branch, 5% of about 200 ps on each side            -20
-   Slack at zero skew                                               21
+   Slack at zero skew                                               16
    ================================================================ ==========
 
-The 100 ps skew limit is far too wide for these paths, so the station to port
-register skew is held to 15 ps, leaving about 6 ps of slack. A station clocked
+The 100 ps skew limit is far too wide for these paths, so a station may be
+clocked at most 15 ps after its port register, which leaves about 1 ps of
+slack in this estimate. The stations are therefore aimed 26 ps ahead of the
+port registers (section 3.2), and flat hold at FF over every station path
+is the check that binds. A station clocked
 50 ps late would need about two hold buffers on each of the 3,332 operand
 bits, about 486 um², which is twice the top's hold-buffer budget of 10% of its
 cell area. If the two clock paths shared only the root, the OCV term would
@@ -454,8 +461,53 @@ would be 172 um wide, about 1:1.1, and would widen the top.
 The top is (W + S + W) x (H + c + H), where W and H are the partition's width
 and height, S is the spine width and c the channel between the north and
 south pairs. The partitions stand in mirrored pairs on either side of the
-spine. The spine must carry the wires that run north-south beside the north
-pair, counted in the next table.
+spine. The spine width is set by the vertical tracks that the top's pins and
+its north-south wires need beside the north pair, where both are most
+numerous.
+
+No horizontal layer is free over the partitions (M6 is the partitions' own
+and M8 carries supply), so every pin of the north and south edges lies in the
+spine's span of that edge, and every wire that runs north-south beside a pair
+runs in the spine. The top's M7 over the partitions is not counted, because a
+wire there could return to the spine only on M6 or M8. M1 holds the cells'
+pins and is not counted either. The vertical layers that the top uses in the
+spine are listed in the next table.
+
+.. table:: Vertical tracks in the spine
+
+   ======== ========== ============ ===================== ==============
+   Layer    Pitch (um) Tracks / um  Supply straps         Free tracks
+                                                          / um
+   ======== ========== ============ ===================== ==============
+   M3       0.036      27.78        none                  27.78
+   M5       0.048      20.83        0.12 um, 2 per 5.4 um 18.61
+   M7       0.064      15.63        0.544 um, 2 per       13.40
+                                    10.8 um
+   Total               64.24                              59.79
+   ======== ========== ============ ===================== ==============
+
+A strap closes every track on which a wire of the least width would stand
+closer to it than the spacing that the technology asks beside wide metal
+(0.072 um on M5 and M7). That is 6 tracks for an M5 strap and 12 for an M7
+strap, or 12 of the 112.5 M5 tracks in each 5.4 um and 24 of the 168.75 M7
+tracks in each 10.8 um. The clock trunk runs down the middle of the spine as
+one M7 wire of 0.16 um with 0.1 um of spacing, which closes 7 more M7
+tracks. At most 60% of the free tracks may be used, as in release 1.0, which
+leaves room for the turns to the partition pins and for the cells' own pins.
+
+The north edge holds 2,444 pins: the lane buses of slices 0 and 1 and the
+246 control, clock, AXI and scan pins. The south edge holds the 2,198 pins
+of slices 2 and 3. A pin needs only a short stub into the die, so the pins
+are spread over every track of the three layers in the pin span, strap
+columns included, and a pin under a strap is joined on a lower layer inside
+the 1.08 um margin that the rows keep from the edge. Below that margin each
+pin's wire runs south on a free track, so the north pins need 2,444 of 60% of
+the free tracks.
+
+The north-south wires beside the north pair are counted in the next table.
+The lane buses are those of the north pair alone, while the wires to the
+control pins of all four slices run past the north pair, because those pins
+lie next to the channel.
 
 .. table:: North-south wires beside the north pair
 
@@ -465,36 +517,52 @@ pair, counted in the next table.
    ``opnd_valid``, ``opnd_op``, ``opnd_data``              833       2        1,666
    ``wb_valid``, ``wb_warp``, ``wb_reg``, ``wb_data``      266       2        532
    ``issue_valid``, ``issue_op``                           65        shared   65
-   ``wb_reserve``                                          4         2        8
-   ``issue_credit``, ``evt_``, ``cfg_steal_en``,           6         2        12
+   ``wb_reserve``                                          4         4        16
+   ``issue_credit``, ``evt_``, ``cfg_steal_en``,           6         4        24
    ``rst_n``, ``scan_en``
-   ``scan_in``, ``scan_out``                               16        2        32
-   Total                                                                      2,315
+   ``scan_in``, ``scan_out``                               16        4        64
+   Total                                                                      2,367
    ======================================================= ========= ======== ========
 
-M5 (0.048 um pitch) and M7 (0.064 um pitch) give 20.83 + 15.63 = 36.46
-vertical tracks per um, or 21.9 wires per um at 60% usage, so the wires need
-2,315 / 21.9 = 105.8 um. The top's pins need more. All 2,445 pins of the north
-edge lie in the spine's span of that edge, because no horizontal layer is free
-over the partitions to bring them to the spine (M6 is the partitions' and M8
-carries power). At 60% of the M5 and M7 tracks they need 2,445 / 21.9 =
-111.8 um, and with a 1.08 um gap at each corner S = 113.94 um (2,110 sites).
-The south edge holds 2,198 pins, 54% of the same tracks. The top also routes
-north-south on M7 over the partitions, which is left as margin. The built
-top has 2,444 pins on the north edge, one fewer than counted here, because
-the AXI group has 98 pins, and the spine keeps its 113.94 um.
+The pins need more tracks than the wires, so they set the width. With the
+trunk's 7 tracks closed, S must satisfy 0.6 x (59.79 x S - 7) >= 2,444, so
+S >= 68.24 um, rounded up to 68.256 um (1,264 sites). The wires use 2,367 of
+the 4,074 free tracks in that width, 58%. The lane wires are most numerous
+just below the stations, because each partition's 1,099 lane pins run 158 um
+south from its north corner at a pitch of 0.144 um, and a lane wire leaves
+the spine at its pin. Below the lane pins, about 160 um from the north edge,
+only the issue, control and scan wires remain.
+
+The floorplan script counts 4,247 tracks of M3, M5 and M7 in the pin span,
+which leaves a gap of 1.08 um at each corner, so the pins of the north edge
+take 58% of them and those of the south edge 52%.
+
+The rows at the two ends need depth, not width. The north end holds the
+2,214 station registers of slices 0 and 1, the issue register, the AXI slave
+and the event counters, about 2,600 registers, which the placer spreads over
+about 75 um of the spine at its density target of 45%. Each port's buffer
+is moved from its pin towards the station register that it serves, so that
+the wires of the pins reach M1 over the depth of the stations and not in
+one row under the edge. The box that keeps the issue register and the AXI
+slave beside their pins is 24 um wide and leaves 22 um on each side. The
+south end holds the stations of slices 2 and 3.
 
 Nothing in the top crosses between the north and south pairs outside the
 spine, so the channel only separates the partitions. It starts from the two
 partition halos of 2.16 um, 4.32 um (16 rows), and holds no rows of its own,
 since rows that short would get no tap cells. An even number of rows keeps
 the mirrored south pair on the top's row grid with its rails on the right
-nets. The floorplan script then adds two rows at a time until the pins of
-both pairs lie on the M4 track grid, which gives c = 5.4 um (20 rows).
+nets. The partition's pins are 0.012 um off the kit's M4 track grid in every
+copy, so the floorplan script lays the top's own M4 grid through the pins of
+the south pair, at an offset of 0.048 um instead of the kit's 0.012 um, and
+adds two rows at a time until the pins of the north pair lie on it too. That
+gives c = 5.4 um (20 rows).
 
-The top is therefore 132.084 + 113.94 + 132.084 = 378.108 um wide and 261.9 +
-5.4 + 261.9 = 529.2 um tall, 200,095 um². The partitions are placed as the
-next table gives, with the origin at the lower left corner of each outline.
+The top is therefore 132.084 + 68.256 + 132.084 = 332.424 um wide and
+261.9 + 5.4 + 261.9 = 529.2 um tall, 175,919 um², 12.1% less than the
+200,095 um² of release 1.0, whose spine of 113.94 um counted only M5 and M7.
+The partitions are placed as the next table gives, with the origin at the
+lower left corner of each outline.
 
 .. table:: Partition placement in the top
 
@@ -502,10 +570,27 @@ next table gives, with the origin at the lower left corner of each outline.
    Instance    Origin (um)        Orientation
    =========== ================== ============
    u_slice0    (0, 267.3)         R0
-   u_slice1    (246.024, 267.3)   MY
+   u_slice1    (200.34, 267.3)    MY
    u_slice2    (0, 0)             MX
-   u_slice3    (246.024, 0)       R180
+   u_slice3    (200.34, 0)        R180
    =========== ================== ============
+
+The pins of each edge are spread evenly over the tracks of M3, M5 and M7 in
+the span from 133.164 to 199.26 um, in the groups that the next table gives,
+from west to east. Each lane group takes its slice's buses in the same bit
+order (Mudlark-RF integration notes, section 5.1).
+
+.. table:: Pin spans of the top
+
+   ======= =============================== ======= ========================
+   Edge    Group                           Pins    Span in x (um)
+   ======= =============================== ======= ========================
+   North   lane buses of slice 0           1,099   133.164 to 162.873
+   North   control, clocks, AXI and scan   246     162.896 to 169.533
+   North   lane buses of slice 1           1,099   169.552 to 199.260
+   South   lane buses of slice 2           1,099   133.164 to 166.188
+   South   lane buses of slice 3           1,099   166.224 to 199.260
+   ======= =============================== ======= ========================
 
 The operand and writeback stations of the north pair lie at the north end of
 the spine and those of the south pair at the south end. The issue register
@@ -538,6 +623,14 @@ is a landing of 16 um x 16 um that feeds every M9 strap of its rail that it
 covers, along the whole covered length. A site modelled as a single point
 on one strap overstates the drop, since the whole site current then crowds
 into a short piece of one thin strap (run R12).
+
+The die of release 1.1 (section 6.3) is 332.424 um wide, and the array still
+has four columns of sites, at x = 16.2, 116.2, 216.2 and 316.2 um, and eleven
+rows. Each rail keeps its sites (24 for VDD and 20 for VSS) and its share of
+the block's current, while the die that they feed is 12.8% smaller, so the
+top's drop is expected to stay near that of release 1.0. The spine's own
+cells draw about 11% of the block's power (22 of 208.5 mW in run R16) and lie
+between the two inner columns.
 
 Power comes from the activity of the workload run. Each active SRAM is counted
 at 2.5 mW (estimate), which is 20 mW per slice and 80 mW for the block. The
@@ -597,8 +690,12 @@ of the assembled design shows at least 68 ps of hold at FF from each
 partition to its stations. The minimum input delay of 0 ps lies below the
 earliest arrival from a station at FF, so hold buffers for those paths are
 placed in the partition, as review finding R9 asks. The reset and
-configuration registers of the top may be clocked up to 15 ps ahead of the
-partition's mean at FF, so those two inputs carry -30 ps.
+configuration registers of the top hang on the stations' branch, which is
+aimed 26 ps ahead of the port registers and lands up to one delay step of
+about 10 ps from its aim, so they may be clocked up to 36 ps ahead of the
+partition's mean at FF. Those two inputs carry -30 ps. Their earliest
+arrival at FF, about 187 ps after the partition's clock pin, still lies
+about 80 ps above what the partition's input registers need.
 
 Two budgets were widened after flat timing of the first assembled layout
 measured them in all four copies. ``opnd_valid`` drives the load enables of
@@ -609,6 +706,19 @@ copies, so they take 625 ps. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
 outputs loaded with 4 fF. The timing views are written with no driving cell
 on the clock port. The budgets must hold in all four placed contexts, which
 the flat timing of the assembled design checks (``make check-targets``).
+
+The spine of release 1.1 is 45.68 um narrower (section 6.3). The budgets
+were derived again for it, and no share changes. The lane-edge shares (500
+and 625 ps) are set by the stations' buffer trees and by the wires from a
+station to its partition's lane pins, which run along the spine over up to
+158 um and keep their length. A wire that crosses the spine, such as the
+writeback bus of an east copy, whose lane block takes the buses in the same
+order as the west copy, becomes up to 46 um shorter. The issue, credit, event
+and ``wb_reserve`` wires run 240 to 270 um along the spine, between the
+north end and the control pins near the channel, and keep the 750 ps share
+that this length sets. The minimum delays do not depend on the spine's width. The partition,
+its views and its constraints are therefore those of release 1.0, and the
+top's shorter wires add margin that flat timing measures in all four copies.
 
 8.3 Stages inside the slice
 ---------------------------
