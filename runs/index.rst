@@ -32,7 +32,11 @@ commit whose files it was made from.
    R15   assembled    e269401 routed       +35.9   0     +31.4  --       0     200,095 die   `R15 <r15_closure_signoff.rst>`_
    R16   both         9ab8f36 released     +31.1   0     +5.9   --       0     200,095 die   `R16 <r16_release.rst>`_
    R16   assembled    9ab8f36 routed       +35.9   0     +31.4  --       0     200,095 die   `R16 <r16_release.rst>`_
+   R17   mudlark_rf   --      global route --      --    --     7,703    --    174,519 die   `R17 <r17_narrow_spine.rst>`_
+   R18   mudlark_rf   --      global route +105.6  0     +11.5  1        --    174,519 die   `R17 <r17_narrow_spine.rst>`_
+   R19   assembled    1b65fac routed       +70.0   0     +10.1  0        0     175,919 die   `R17 <r17_narrow_spine.rst>`_
+   R20   assembled    1b65fac routed       +37.9   0     -0.2   85       0     175,919 die   `R17 <r17_narrow_spine.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
-The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 and of the first R12 row the sign-off command's worst corner, and that of R09 and of the assembled rows flat timing of the assembled design at SS. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
+The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 and of the first R12 row the sign-off command's worst corner, and that of R09 and of the assembled rows flat timing of the assembled design at SS. R17 and R18 ran on settings that were never committed, which their record gives, and R19 used commit 1b65fac with the stations 16 ps ahead of their port registers instead of 26. The hold of R18 is the global-route estimate at FF, and that of R19 and R20 flat timing at FF. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
 the synthesized cell area, not a core.
