@@ -225,6 +225,40 @@ abstract: $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(ABSTRACT)/$(DESIGN_TOP)$
 picture:  $(BUILD)/3_place.png $(if $(wildcard $(BUILD)/6_final.odb),$(BUILD)/6_final.png)
 
 # ----------------------------------------------------------------------
+# Timing as the sign-off reads it
+# ----------------------------------------------------------------------
+# The routed layout before and after the repair is extracted as the
+# sign-off extracts it and timed one corner a session by the timer of the
+# hand-off constraints. Each session writes the worst slacks of its corner
+# and the constraints with the port budgets as numbers, counted from the
+# register nearest that corner's mean clock arrival. The repair times
+# each corner by that corner's file, on those parasitics.
+ifneq ($(ECO_CORNERS),)
+CORNER_SDC_SCRIPTS = flow/common/corner_sdc.tcl scripts/handoff/write_sdc.tcl scripts/handoff/sdc_checks.tcl
+CORNER_SDC_FILES   = $(SDC_FUNC) $(wildcard constraints/$(LEVEL)_common.sdc)
+timing_libs        = $(if $(filter ff,$(1)),$(FAST_LIBS),$(SYNTH_LIBS))
+
+# $(1) stage, $(2) corner
+define corner_timing
+$(STAMPS)/$(1)_$(2).sdc.sum: $(BUILD)/$(1).def $(BUILD)/$(1)_rc.spef FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1).def $(BUILD)/$(1)_rc.spef $(CORNER_SDC_FILES) $(CORNER_SDC_SCRIPTS),$(call timing_libs,$(2)) $(LEF_FILES))
+
+$(BUILD)/$(1)_$(2).sdc: $(STAMPS)/$(1)_$(2).sdc.sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $$@
+	LIB_FILES="$(call timing_libs,$(2))" INPUT=$(BUILD)/$(1).def SPEF=$(BUILD)/$(1)_rc.spef \
+	    SDC=$(SDC_FUNC) MODE=func CORNER=$(2) OUTPUT=$$@ SLACKS=$(BUILD)/reports/$(1)_$(2).slacks \
+	    $$(call timer_run,flow/common/corner_sdc.tcl,$(BUILD)/logs/$(1)_$(2).sdc.log)
+	@echo "$(1) $(2):" $$$$(tr -s ' ' < $(BUILD)/reports/$(1)_$(2).slacks | paste -sd ' ')
+endef
+
+$(foreach stage,5_route 5_2_eco, \
+    $(eval $(call view,$(BUILD)/$(stage).def,flow/common/export.tcl,$(BUILD)/$(stage).odb,pnr_run)) \
+    $(eval $(call view,$(BUILD)/$(stage)_rc.spef,flow/common/parasitics.tcl,$(BUILD)/$(stage).def,timer_run)) \
+    $(foreach corner,$(ECO_CORNERS),$(eval $(call corner_timing,$(stage),$(corner)))))
+endif
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 # The checks read the placement unless CHECK_DB names another stage, such
