@@ -155,8 +155,21 @@ $(eval $(call layout_stage,5_1_groute,global_route,$(BUILD)/4_cts.odb,$(BACK_END
 $(eval $(call layout_stage,5_route,route,$(BUILD)/5_1_groute.odb,$(BACK_END_ENV)))
 
 # What is left after routing is repaired on the routed database, by the
-# repair that the tools' include names
-$(eval $(call layout_stage,5_2_eco,eco,$(BUILD)/5_route.odb,$(BACK_END_ENV) ECO_HOOK=$(ECO_HOOK),$(ECO_HOOK)))
+# repair that the tools' include names. A level that lists its corners in
+# ECO_CORNERS is repaired as the sign-off reads it instead (see Timing as
+# the sign-off reads it, below).
+ECO_ENV       = $(BACK_END_ENV) ECO_HOOK=$(ECO_HOOK)
+ECO_INPUTS    = $(ECO_HOOK)
+ifneq ($(ECO_CORNERS),)
+ECO_BEFORE    = $(foreach corner,$(ECO_CORNERS),$(BUILD)/5_route_$(corner).sdc) $(BUILD)/5_route_rc.spef
+ECO_AFTER     = $(foreach corner,$(ECO_CORNERS),$(BUILD)/5_2_eco_$(corner).sdc)
+ECO_ENV       = $(BACK_END_ENV) HOLD_HOOK=$(HOLD_HOOK) ECO_SPEF=$(BUILD)/5_route_rc.spef \
+                ECO_SDC="$(foreach corner,$(ECO_CORNERS),$(corner) $(BUILD)/5_route_$(corner).sdc)"
+ECO_INPUTS    = $(HOLD_HOOK) $(ECO_BEFORE)
+$(STAMPS)/5_2_eco.sum: $(ECO_BEFORE)
+endif
+
+$(eval $(call layout_stage,5_2_eco,eco,$(BUILD)/5_route.odb,$(ECO_ENV),$(ECO_INPUTS)))
 $(eval $(call layout_stage,6_final,final,$(BUILD)/5_2_eco.odb,$(BACK_END_ENV)))
 
 .PHONY: floorplan global_place place cts global_route route eco final
@@ -166,8 +179,8 @@ place:        $(BUILD)/3_place.odb
 cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_groute.odb
 route:        $(BUILD)/5_route.odb
-eco:          $(BUILD)/5_2_eco.odb
-final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
+eco:          $(BUILD)/5_2_eco.odb $(ECO_AFTER)
+final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png $(ECO_AFTER)
 
 # ----------------------------------------------------------------------
 # Views

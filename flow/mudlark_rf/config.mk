@@ -15,3 +15,6 @@ MACRO_LEFS    = $(SLICE_DIR)/rf_slice.lef
 MACRO_LIBS    = $(SLICE_DIR)/rf_slice_ss.lib
 
 SYNTH_PARAMS ?=
+
+# The repair after routing times each corner as the sign-off reads it
+ECO_CORNERS   = ss ff
