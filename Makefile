@@ -180,7 +180,8 @@ cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_groute.odb
 route:        $(BUILD)/5_route.odb
 eco:          $(BUILD)/5_2_eco.odb $(ECO_AFTER)
-final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png $(ECO_AFTER)
+final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png \
+              $(BUILD)/6_final_rc.spef $(ECO_AFTER)
 
 # ----------------------------------------------------------------------
 # Views
@@ -206,6 +207,13 @@ $(foreach stage,3_place 6_final, \
     $(eval $(call view,$(BUILD)/$(stage).def,flow/common/export.tcl,$(BUILD)/$(stage).odb,pnr_run)) \
     $(eval $(call view,$(BUILD)/$(stage)_noscan.v,flow/common/export.tcl,$(BUILD)/$(stage).odb,pnr_run,DROP_PORTS=scan_out)) \
     $(eval $(call view,$(BUILD)/$(stage).png,$(PICTURE),$(BUILD)/$(stage).def,view_run)))
+
+# The final layout extracted as the sign-off extracts it, which the flat
+# checks and the hand-off read. The router's own extraction credits a wide
+# wire with its width, while the sign-off takes every wire at the one
+# width that the rules give its layer, so the router's file put the top's
+# core insertion 33 ps under the sign-off's (run R21).
+$(eval $(call view,$(BUILD)/6_final_rc.spef,flow/common/parasitics.tcl,$(BUILD)/6_final.def,timer_run))
 
 # The layout of every cell is merged into the final DEF
 GDS_FILES     = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \

@@ -26,7 +26,7 @@ HANDOFF_TOP_FILES   = $(addprefix $(HANDOFF_TOP)/mudlark_rf, \
                       $(call handoff_sdc_files,mudlark_rf)
 
 # Built files that the hand-off reads
-HANDOFF_INPUTS = $(foreach level,rf_slice mudlark_rf,$(addprefix $(level)/6_final,.odb .def .gds .spef)) \
+HANDOFF_INPUTS = $(foreach level,rf_slice mudlark_rf,$(addprefix $(level)/6_final,.odb .def .gds _rc.spef)) \
                  $(addprefix rf_slice/abstract/rf_slice,.lef _ss.lib _tt.lib _ff.lib)
 
 # ----------------------------------------------------------------------
@@ -49,7 +49,7 @@ endef
 
 $(foreach level,rf_slice mudlark_rf, \
     $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(level)/6_final.gds)) \
-    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).spef,$(level)/6_final.spef)) \
+    $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).spef,$(level)/6_final_rc.spef)) \
     $(foreach mode,func shift common, \
         $(eval $(call handoff_source,$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc))))
 

@@ -30,7 +30,7 @@ HANDOFF_DEF_mudlark_rf ?= build/mudlark_rf/6_final.def
 HANDOFF_SIGNOFF_rf_slice   ?=
 HANDOFF_SIGNOFF_mudlark_rf ?=
 
-handoff_sdc_spef = $(if $(HANDOFF_SIGNOFF_$(1)),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(call upper_corner,$(2)).spef,build/$(1)/6_final.spef)
+handoff_sdc_spef = $(if $(HANDOFF_SIGNOFF_$(1)),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(call upper_corner,$(2)).spef,build/$(1)/6_final_rc.spef)
 
 # The SRAM has a typical view only, and the top reads the partitions by
 # their own view of each corner

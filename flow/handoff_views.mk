@@ -36,7 +36,7 @@ corner_upper  = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 # $(1) corner
 arcs_env = FLAT_LIB_FILES="$(strip $(call target_libs,$(call corner_upper,$(1))))" CORNER=$(1) \
            SLICE_NETLIST=$(TARGETS_DIR)/rf_slice.v TOP_NETLIST=$(TARGETS_DIR)/mudlark_rf.v \
-           SLICE_SPEF=build/rf_slice/6_final.spef TOP_SPEF=build/mudlark_rf/6_final.spef \
+           SLICE_SPEF=build/rf_slice/6_final_rc.spef TOP_SPEF=build/mudlark_rf/6_final_rc.spef \
            TOP_SDC=constraints/mudlark_rf_func.sdc ARCS_DIR=$(ARCS_DIR) \
            FLAT_ARCS=$(ARCS_DIR)/flat_$(1).txt VIEW_LIB=$(ARCS_VIEWS)/mudlark_rf_$(1).lib
 

@@ -20,7 +20,7 @@ target_libs = $(let KIT_VTS,RVT LVT SLVT,$(call corner_libs,$(subst ss,SS,$(subs
 # $(1) corner
 flat_env = FLAT_LIB_FILES="$(strip $(call target_libs,$(1)))" CORNER=$(1) \
            SLICE_NETLIST=$(TARGETS_DIR)/rf_slice.v TOP_NETLIST=$(TARGETS_DIR)/mudlark_rf.v \
-           SLICE_SPEF=build/rf_slice/6_final.spef TOP_SPEF=build/mudlark_rf/6_final.spef \
+           SLICE_SPEF=build/rf_slice/6_final_rc.spef TOP_SPEF=build/mudlark_rf/6_final_rc.spef \
            SLICE_SDC=constraints/rf_slice_func.sdc TOP_SDC=constraints/mudlark_rf_func.sdc
 
 # ----------------------------------------------------------------------
@@ -31,8 +31,8 @@ flat_env = FLAT_LIB_FILES="$(strip $(call target_libs,$(1)))" CORNER=$(1) \
 $(TARGETS_DIR)/%.v: FORCE
 	@mkdir -p $(TARGETS_DIR)/logs
 	@test -f build/$*/6_final.odb || { echo "targets: build/$*/6_final.odb is missing"; false; }
-	@test -f build/$*/6_final.spef || { echo "targets: build/$*/6_final.spef is missing"; false; }
-	@if [ build/$*/6_final.odb -nt build/$*/6_final.spef ]; then \
+	@test -f build/$*/6_final_rc.spef || { echo "targets: build/$*/6_final_rc.spef is missing"; false; }
+	@if [ build/$*/6_final.odb -nt build/$*/6_final_rc.spef ]; then \
 	    echo "targets: build/$*/6_final.odb is newer than its parasitics"; false; fi
 	@if [ ! -f $@ ] || [ build/$*/6_final.odb -nt $@ ]; then \
 	    echo "targets: writing $@"; \
