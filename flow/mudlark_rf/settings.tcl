@@ -80,27 +80,26 @@ set scan_exclude       {u_core_reset_sync.* u_axi_reset_sync.*}
 # Each slice has its own branch, which feeds its partition clock pin and
 # the registers that talk to that partition (%d is the slice). The trunk
 # runs from the clk pin down the middle of the spine to the branch roots
-# at the die centre. Trunk and branch roots are LVT. The trunk is one hop
-# of wide wire from a buffer at the pin to one at the centre: with wires of
-# the least width, two hops and three buffers took 17 ps more to the
-# partition pins at the slow corner, which left the core insertion 6.5 ps
-# under its 600 ps.
+# at the die centre. Trunk and branch roots are LVT. The trunk is two hops
+# of wire of the least width between three buffers. One hop of wide wire
+# read 15 ps faster in the router's own extraction (run R15), but the
+# sign-off extracts every wire at the one width that the rules give its
+# layer, and there the wide hop was the slower by 3.8 ps (run R21).
 # The delay buffers are LVT like the partition's own tree. RVT ones slowed
 # down more from FF to SS than the partition did, so stations matched at
 # FF came out up to 75 ps late at SS.
 set branch_members     {g_lane[%d]. slice_reset_n[%d] u_core_config.cfg_steal_en[%d]}
 set trunk_buffer       BUFx24_ASAP7_75t_L
-set trunk_hop          270
+set trunk_hop          135
 set branch_buffer      BUFx12f_ASAP7_75t_L
 set delay_buffer       BUFx4_ASAP7_75t_L
 set delay_sizes        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 set clock_wire_layer   M5
 
-# The trunk nets and the spine's branch root are routed wide and spaced,
-# so that their delay follows neither the routing beside them nor the run.
-# The widths are the next ones that each layer's width table allows above
-# the least.
-set trunk_wire_width   {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+# The trunk nets and the spine's branch root are routed at the least width
+# with wide spacing, so that their delay follows neither the routing
+# beside them nor the run.
+set trunk_wire_width   {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set trunk_wire_spacing {M4 0.072 M5 0.072 M6 0.1 M7 0.1}
 
 # The partition views give the insertion over the edge at the clock pin,
