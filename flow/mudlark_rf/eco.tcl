@@ -53,6 +53,112 @@ set_mode bounds
 bound_partition_ports
 
 # ----------------------------------------------------------------------
+# Station chains on the extracted layout
+# ----------------------------------------------------------------------
+# The tree stage aims each station chain on global-route estimates. Once
+# routed and extracted, the four station groups land up to 30 ps apart,
+# which takes the output hold budget of one copy and the hold of another
+# copy's output ports. Every delay buffer of each chain is resized here,
+# one at a time and twice over, to bring its group's mean nearest the aim
+# at both corners. The chain drives the whole group, so its output moves
+# every register alike and is the only pin timed while sizes are tried.
+# The changed cells are legalized and their nets routed with the repair
+# below.
+proc station_aims {slice} {
+    global slice_latency slice_port_offset station_lead
+    set aims {}
+    foreach corner {ss ff} {
+        set pin_arrival [clock_arrival $corner [get_pins u_slice$slice/clk]]
+        dict set aims $corner [expr {$pin_arrival + [dict get $slice_latency $corner max] \
+            + [dict get $slice_port_offset $corner] - $station_lead}]
+    }
+    return $aims
+}
+
+proc group_offsets {pins aims} {
+    set offsets {}
+    dict for {corner aim} $aims {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [clock_arrival $corner $pin]}]
+        }
+        dict set offsets $corner [expr {$sum / [llength $pins] - $aim}]
+    }
+    return $offsets
+}
+
+# Offsets now, from those at the start and the move of the chain's output
+proc chain_offsets {start probe at_start} {
+    set offsets {}
+    dict for {corner offset} $start {
+        dict set offsets $corner [expr {$offset + [clock_arrival $corner $probe] - [dict get $at_start $corner]}]
+    }
+    return $offsets
+}
+
+proc worst_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+}
+
+set trimmed {}
+for {set slice 0} {$slice < 4} {incr slice} {
+    set root  clk_stations$slice
+    # The chain drives the tree's root net and is walked back from it
+    set chain {}
+    set net [$block findNet $root]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match ${root}_delay* [$inst getName]]} {
+                set driver $inst
+            }
+        }
+        if {$driver eq ""} break
+        set chain [linsert $chain 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $chain]} {
+        error "eco: $root has no delay buffer"
+    }
+    set probe [sta::db_to_sta_pin [[lindex $chain end] findITerm Y]]
+
+    set aims     [station_aims $slice]
+    set start    [group_offsets [branch_pins $root] $aims]
+    set at_start {}
+    foreach corner {ss ff} {
+        dict set at_start $corner [clock_arrival $corner $probe]
+    }
+    set before [lmap inst $chain {[$inst getMaster] getName}]
+
+    set best [worst_offset $start]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach inst $chain {
+            $inst setDoNotTouch 0
+            set kept [[$inst getMaster] getName]
+            foreach cell $delay_sizes {
+                $inst swapMaster [$db findMaster $cell]
+                set miss [worst_offset [chain_offsets $start $probe $at_start]]
+                if {$miss < $best - 0.05} {
+                    set best $miss
+                    set kept $cell
+                }
+            }
+            $inst swapMaster [$db findMaster $kept]
+            $inst setDoNotTouch 1
+        }
+    }
+
+    set after   [lmap inst $chain {[$inst getMaster] getName}]
+    set offsets [group_offsets [branch_pins $root] $aims]
+    set line [format "%s %d buffers, %s, group %+.1f / %+.1f ps from its aim before, %+.1f / %+.1f ps after" \
+        $root [llength $chain] [string map {_ASAP7_75t_L ""} [join $after]] \
+        [dict get $start ss] [dict get $start ff] [dict get $offsets ss] [dict get $offsets ff]]
+    puts "eco: $line"
+    lappend trimmed $line
+}
+
+# ----------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------
 # Worst slack at registers and at outputs, as the sign-off splits them,
@@ -153,6 +259,10 @@ dict for {name master} $before_cells {
 # ----------------------------------------------------------------------
 set report [open $reports/${stage}_changes.rpt w]
 puts $report [join [concat $before_lines $after_lines] \n]
+puts $report "\nStation chains, sizes and the group's mean from its aim at SS / FF:"
+foreach line $trimmed {
+    puts $report "  $line"
+}
 puts $report [format "\n%d cells added, %d removed, %d resized" \
     [llength $added] [llength $removed] [llength $resized]]
 puts $report "\nEnds under the margins:"
