@@ -12,19 +12,19 @@ mudlark_rf,bench_stall_max_outstanding,13
 mudlark_rf,bench_stall_operand_bits_per_cycle,579.1
 mudlark_rf,bench_workload_end_ns,4503.1
 mudlark_rf,bench_workload_start_ns,738.1
-mudlark_rf,cell_area_um2,4295.06
-mudlark_rf,core_area_um2,199278
-mudlark_rf,die_area_um2,200095
+mudlark_rf,cell_area_um2,4070.36
+mudlark_rf,core_area_um2,175201
+mudlark_rf,die_area_um2,175919
 mudlark_rf,excepted_endpoints,8
 mudlark_rf,exceptions,5
-mudlark_rf,hold_slack_ns,0.005852
+mudlark_rf,hold_slack_ns,0.010044
 mudlark_rf,max_delays_ns,0.625
 mudlark_rf,period_ns,1.25
-mudlark_rf,power_mw,208.515
-mudlark_rf,setup_slack_ns,0.031143
+mudlark_rf,power_mw,207.809
+mudlark_rf,setup_slack_ns,0.033805
 mudlark_rf,synth_cells,14943
 mudlark_rf,timed_endpoints,33749
-mudlark_rf,wire_length_um,616269
+mudlark_rf,wire_length_um,562997
 rf_slice,bench_axi_reset_operand_bits_per_cycle,3072
 rf_slice,bench_conflict_operand_bits_per_cycle,2240.7
 rf_slice,bench_cycles,3698
