@@ -187,4 +187,21 @@ the result of each finding and the runs it comes from.
         its own sign-off run. The top's configuration sets no macro
         power for ``rf_slice``. On the earlier grid the check failed
         at 8.7% and 9.6%.
+   R14  The spine of 68.256 um routes globally with no overflow, and   R19, R21
+        detailed routing finishes with no violation. The pins take 58%
+        of the north edge's tracks and 52% of the south edge's.
+   R15  The top's routing and DRC checks pass on the 5.4 um channel    R22
+        with the top's own M4 grid through the partition pins.
+   R16  As R14: global route of the derived spine with no overflow.    R19, R21
+   R17  As R14. The table of section 6.3 counts 2,367 wires.           R19, R21
+   R18  The station groups land within 7 ps of their aim of 26 ps      R21
+        ahead of the port registers. The latest station register is
+        1.7 ps after its port register at FF, flat hold at FF is at
+        least +60.1 ps from each copy to its stations, and the least
+        output hold budget margin is +31.5 ps at SS and +34.1 ps at
+        FF.
+   R19  The clock targets pass in flat timing on the sign-off's        R21
+        extraction: core insertion 593.0 ps and skew 59.1 ps at SS.
+   R20  The budgets of ``rst_n`` and ``cfg_steal_en`` hold in all four R21
+        copies, the least minimum margin +21.9 ps at FF.
    ==== ============================================================== ========================

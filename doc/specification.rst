@@ -214,27 +214,33 @@ section 3.3. A station clocked early takes setup slack from those paths and
 hold slack from the input paths, and both are measured directly by flat
 timing and by the partition's budgets in all four copies.
 
-As built, the trunk is two LVT buffers placed by hand, one beside the clock
-pin and one at the die centre, joined by one hop of wide, spaced wire (M7
-at 0.16 um, five times the least width, with 0.1 um of spacing), and the
-tree builder builds only the station, spine and AXI trees below the branch
-roots. The wide wire keeps the trunk's delay independent of the routing
-beside it, and one hop of it is faster than two hops of the least width.
+As built, the trunk is three LVT buffers placed by hand, beside the clock
+pin, halfway down and at the die centre, joined by two hops of M7 wire of
+the least width with 0.1 um of spacing, and the tree builder builds only
+the station, spine and AXI trees below the branch roots. The spacing keeps
+the trunk's delay independent of the routing beside it. A single hop of
+wide wire was used in releases up to 1.0, but it was faster only in the
+router's own extraction. The sign-off extracts every wire at the one width
+that the rules give its layer, and there the wide hop was 3.8 ps slower
+(run R21).
+
 The delay chains that bring each station tree to its partition's port
-registers are LVT like the partition's own tree, so that they track it
-from FF to SS, and they are aimed at both corners with the stations 26 ps
-ahead of the port registers. A delay buffer moves a station by about
-10 ps and one chain serves both corners, so the lead covers a station
-that lands a step late at one corner, and the latest registers of a
-station tree, which come up to 15 ps after the tree's mean once routed. The port registers' offsets from
-the partition's clock pin are measured by the flow from the partition's
-latest database. Each partition copy's port groups are bounded during the
-top's repair by a maximum delay whose slack is the budget's margin less
-20 ps, so that the top's buffering keeps to the partition's budgets. An
-earlier trunk of three buffers and two hops of wire of the least width gave
-594 ps of core insertion and 61 ps of skew at SS in flat timing (run R12).
-The trunk described here replaced it in run R15 and gave 568.9 ps and
-56.9 ps (run R16).
+registers are LVT like the partition's own tree, so that they track it from
+FF to SS, and they are aimed at both corners with the stations 26 ps ahead
+of the port registers. The lead covers the latest registers of a station
+tree, which come up to 15 ps after the tree's mean once routed, and what is
+left of the chain's aim after routing. The tree stage aims the chains on
+global-route estimates, and a delay buffer moves a station by about 10 ps.
+The repair stage after routing therefore resizes the chain's buffers on the
+layout extracted as the sign-off extracts it, which brings each station
+group within about 7 ps of its aim at both corners (run R21). The port
+registers' offsets from the partition's clock pin are measured by the flow
+from the partition's latest database. Each partition copy's port groups are
+bounded during the top's repair by a maximum delay whose slack is the
+budget's margin less 20 ps, so that the top's buffering keeps to the
+partition's budgets. Flat timing of the assembled design, extracted as the
+sign-off extracts it, gives 593.0 ps of core insertion and 59.1 ps of skew
+at SS (run R21).
 
 3.3 Hold between stations and partition ports
 ---------------------------------------------
@@ -686,8 +692,8 @@ The minimum output delay of -20 ps requires each output to change no
 earlier than 20 ps after the clock reaches its register. Every output leaves
 a scan flop through its QN pin and an inverter, which gives about 50 ps at
 FF, so the partition needs no hold buffers on its outputs, and flat timing
-of the assembled design shows at least 68 ps of hold at FF from each
-partition to its stations. The minimum input delay of 0 ps lies below the
+of the assembled design shows at least 60 ps of hold at FF from each
+partition to its stations (run R21). The minimum input delay of 0 ps lies below the
 earliest arrival from a station at FF, so hold buffers for those paths are
 placed in the partition, as review finding R9 asks. The reset and
 configuration registers of the top hang on the stations' branch, which is
@@ -882,6 +888,9 @@ table, as built from the frozen RTL.
    =============== ============ ============ ============= =====================
 
 The partition's core is 129.924 x 259.74 um inside a 1.08 um margin. The top
-is 132.084 + 113.94 + 132.084 um wide and 261.9 + 5.4 + 261.9 um tall. The
-channel is 5.4 um, as section 6.3 derives, because the mirrored copies'
-pins must land on the M4 track grid of the top.
+was 132.084 + 113.94 + 132.084 um wide and 261.9 + 5.4 + 261.9 um tall at
+the freeze. Release 1.1 narrows the spine to 68.256 um (section 6.3), which
+makes the top 332.424 x 529.2 um, 175,919 um², with the RTL, the partition
+and the channel unchanged. The channel is 5.4 um, as section 6.3 derives,
+because the mirrored copies' pins must land on the M4 track grid of the
+top.
