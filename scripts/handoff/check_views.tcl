@@ -9,7 +9,7 @@ source scripts/targets/verdict.tcl
 # ----------------------------------------------------------------------
 # Outline and pins from the Mudlark-RF block specification, sections 6.3
 # and 7, and the Mudlark-RF integration notes, section 5.1
-set die_um            {329.778 529.2}
+set die_um            {332.424 529.2}
 set pin_layers        {M3 M5 M7}
 set blocked_layers    {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers     {M8 M9}
