@@ -16,7 +16,7 @@ SIGNOFF_STEPS = build-rf_slice build-mudlark_rf power-sources signoff-rf_slice s
 
 needs_build-mudlark_rf           = build-rf_slice
 needs_signoff-rf_slice           = build-rf_slice
-needs_signoff-mudlark_rf         = build-mudlark_rf power-sources
+needs_signoff-mudlark_rf         = build-mudlark_rf power-sources signoff-rf_slice
 needs_power-sources              = build-mudlark_rf
 needs_check-targets              = build-rf_slice build-mudlark_rf
 needs_check-scan                 = build-rf_slice build-mudlark_rf
@@ -38,8 +38,10 @@ define signoff_start
 	@mkdir -p $(SIGNOFF_RUN)/verdicts $(SIGNOFF_RUN)/logs
 	@echo "FAIL, stopped" > $(call signoff_verdict,$(1))
 	@for need in $(needs_$(1)); do \
-	    if [ "$$(cat $(call signoff_verdict,$$need) 2>/dev/null)" != PASS ]; then \
-	        echo "FAIL, not run because $$need did not pass" | tee $(call signoff_verdict,$(1)); exit 1; fi; \
+	    case "$$(cat $(call signoff_verdict,$$need) 2>/dev/null)" in \
+	        PASS|"SIGNOFF PASS"|"SIGNOFF OPEN") ;; \
+	        *) echo "FAIL, not run because $$need did not pass" | tee $(call signoff_verdict,$(1)); exit 1 ;; \
+	    esac; \
 	done
 endef
 
@@ -101,17 +103,19 @@ signoff-step-equiv-rf_slice signoff-step-equiv-mudlark_rf: signoff-step-equiv-%:
 # ----------------------------------------------------------------------
 # Run and summary
 # ----------------------------------------------------------------------
-# Every step runs, in order, whatever the one before gave. The two
-# sign-off runs share no files and go side by side. Any failure makes the
-# exit status non-zero. An open sign-off is not signed off, but
-# it is no failure.
+# Every step runs, in order, whatever the one before gave. The top's
+# sign-off takes each partition's power and verdict from the partition's
+# own report, so it starts once the partition's run has passed. Run side
+# by side, the top's power check looked for that report 3 minutes before
+# it was written (run R22). Any failure makes the exit status non-zero.
+# An open sign-off is not signed off, but it is no failure.
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
 	-$(MAKE) --no-print-directory signoff-step-build-rf_slice
 	-$(MAKE) --no-print-directory signoff-step-build-mudlark_rf
 	-$(MAKE) --no-print-directory signoff-step-power-sources
-	-$(MAKE) --no-print-directory -k -j2 --output-sync=target \
-	    signoff-step-signoff-rf_slice signoff-step-signoff-mudlark_rf
+	-$(MAKE) --no-print-directory signoff-step-signoff-rf_slice
+	-$(MAKE) --no-print-directory signoff-step-signoff-mudlark_rf
 	-$(MAKE) --no-print-directory signoff-step-check-targets
 	-$(MAKE) --no-print-directory signoff-step-check-scan
 	-$(MAKE) --no-print-directory signoff-step-sim-fourstate
