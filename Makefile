@@ -92,9 +92,12 @@ FORCE:
 # own level, up to its abstract views. Every stamp then hashes the views.
 PARTITIONS    = $(foreach box,$(BLACKBOXES),$(if $(wildcard flow/$(box)/config.mk),$(box)))
 
+# The views' source is named here, because a source given to this make on
+# its command line would reach the partition's make too
 .PHONY: partitions
 partitions:
-	@$(foreach box,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(box) BUILD=build/$(box) abstract || exit 1;)
+	@$(foreach box,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(box) BUILD=build/$(box) \
+	    ABSTRACT_SOURCE=$(firstword $(wildcard build/$(box)/6_final.odb) build/$(box)/3_place.odb) abstract || exit 1;)
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -189,10 +192,11 @@ final:        $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds $(B
 # DEF and netlists of a stage, the abstract and timing views for the
 # level above, and a picture. Each is stamped like a stage.
 
-# $(1) output, $(2) script, $(3) input, $(4) runner, $(5) environment
+# $(1) output, $(2) script, $(3) input, $(4) runner, $(5) environment,
+# $(6) other files that the view reads
 define view
-$(STAMPS)/$(notdir $(1)).sum: $(3) FORCE
-	$$(call stamp,$$@,$(3) $$(call sourced,$(2)) $(COMMON_TCL),$(5) $(LEF_FILES))
+$(STAMPS)/$(notdir $(1)).sum: $(3) $(6) FORCE
+	$$(call stamp,$$@,$(3) $(6) $$(call sourced,$(2)) $(COMMON_TCL),$(5) $(LEF_FILES))
 
 $(1): $(STAMPS)/$(notdir $(1)).sum
 	@mkdir -p $(dir $(1)) $(BUILD)/logs
@@ -236,10 +240,18 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_final.gds.sum
 # own corner's delays.
 ABSTRACT_SOURCE ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_place.odb)
 
+# The top's timing views are timed on its final layout as the sign-off
+# extracts it, which its hand-off SPEF and flat timing read too. On the
+# router's own extraction its port arcs lay up to 16 ps from flat timing
+# (run R23). The partition's views keep their own extraction, as released.
+VIEW_SPEF_mudlark_rf = $(BUILD)/6_final_rc.spef
+VIEW_SPEF            = $(VIEW_SPEF_$(LEVEL))
+VIEW_ENV             = $(if $(VIEW_SPEF),VIEW_SPEF=$(VIEW_SPEF))
+
 $(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP).lef,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run))
-$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ss.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(SYNTH_LIBS)"))
-$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_tt.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(TYPICAL_LIBS)"))
-$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ff.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(FAST_LIBS)"))
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ss.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(SYNTH_LIBS)" $(VIEW_ENV),$(VIEW_SPEF)))
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_tt.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(TYPICAL_LIBS)" $(VIEW_ENV),$(VIEW_SPEF)))
+$(eval $(call view,$(ABSTRACT)/$(DESIGN_TOP)_ff.lib,flow/common/abstract.tcl,$(ABSTRACT_SOURCE),pnr_run,LIB_FILES="$(FAST_LIBS)" $(VIEW_ENV),$(VIEW_SPEF)))
 
 .PHONY: abstract picture
 abstract: $(foreach view,.lef _ss.lib _tt.lib _ff.lib,$(ABSTRACT)/$(DESIGN_TOP)$(view))

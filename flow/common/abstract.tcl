@@ -27,7 +27,10 @@ set tree_built [string match BUF* [[$clock_driver getMaster] getName]]
 set timing_view [expr {[file extension $::env(OUTPUT)] eq ".lib"}]
 # The parasitics stay in the build folder, so that the abstract folder
 # holds only what the level above reads
-if {$routed && $timing_view} {
+# A level that names VIEW_SPEF is timed on that extraction instead.
+if {$routed && $timing_view && [info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} elseif {$routed && $timing_view} {
     set spef [file join $::env(BUILD_DIR) [file rootname [file tail $::env(OUTPUT)]].spef]
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
