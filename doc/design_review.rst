@@ -187,12 +187,14 @@ the result of each finding and the runs it comes from.
         its own sign-off run. The top's configuration sets no macro
         power for ``rf_slice``. On the earlier grid the check failed
         at 8.7% and 9.6%.
-   R14  The spine of 68.256 um routes globally with no overflow, and   R19, R21
-        detailed routing finishes with no violation. The pins take 58%
-        of the north edge's tracks and 52% of the south edge's.
-   R15  The top's routing and DRC checks pass on the 5.4 um channel    R22
+   R14  The spine of 68.256 um routes globally with no overflow in     R19, R21
+        R19, and with 77 edges over the north station rows in R21
+        (tightest gcell 106%). Detailed routing finishes with no
+        violation in both. The pins take 58% of the north edge's
+        tracks and 52% of the south edge's.
+   R15  The top's routing and DRC checks pass on the 5.4 um channel    R23
         with the top's own M4 grid through the partition pins.
-   R16  As R14: global route of the derived spine with no overflow.    R19, R21
+   R16  As R14.                                                        R19, R21
    R17  As R14. The table of section 6.3 counts 2,367 wires.           R19, R21
    R18  The station groups land within 7 ps of their aim of 26 ps      R21
         ahead of the port registers. The latest station register is

@@ -4,7 +4,7 @@ Mudlark-RF integration notes
 
 ``mudlark_rf`` is the register file and operand collector block of one
 quarter of a streaming multiprocessor, built in ASAP7 for an 800 MHz core
-clock. It is a hard block of 378.108 x 529.2 um that contains four copies of
+clock. It is a hard block of 332.424 x 529.2 um that contains four copies of
 the partition ``rf_slice`` (132.084 x 261.9 um each) in mirrored pairs on
 either side of a north-south spine. The spine holds the block's own logic.
 Signals are routed on M1 to M7 and every signal pin lies on the north or
@@ -12,11 +12,15 @@ south edge. M8 and M9 carry supply alone. The floorplan is derived in the
 Mudlark-RF block specification, section 6, and the ports, registers and
 latencies are defined in the Mudlark-RF interface specification.
 
-Every figure in these notes names the run that produced it. The timing
-views, clock figures, scan chains and flat timing come from the routed
-layouts of run R15. Run R16, the sign-off of release 1.0, rebuilt both
-layouts from a new clone with the same sign-off and target figures, and
-the hand-off files of the release were written from its layouts.
+This is release 1.1, whose top has a spine of 68.256 um instead of the
+113.94 um of release 1.0. Every figure in these notes names the run that
+produced it. The top's timing views, clock figures, scan chains and flat
+timing come from the routed top of run R21 (commit e2230fd). Flat timing
+reads each level's final layout on a second extraction, made as the
+sign-off makes it. Run R23, the release run of 1.1, rebuilt the same
+layouts byte for byte, gave the same target figures, and wrote the
+hand-off files. The partition is that of release 1.0, signed off again in
+R23 with the figures of R16.
 
 1. Clocks
 =========
@@ -48,58 +52,64 @@ must keep running while ``rst_n`` is asserted.
 1.2 Insertion delay
 -------------------
 
-Inside the block both clocks reach their registers with nearly the same
-latest arrival (568.9 ps on core_clk and 569.4 ps on axi_clk at SS, run
-R15), so edges that are aligned at the ports stay aligned at the registers.
-The chip's clock tree must balance the registers of the lanes and the
-scheduler against the block's registers. The timing views model the
-block's tree by a minimum and a maximum clock tree path entry on each clock
-pin. The next table gives those entries, read with the pin driven by
+Inside the block both clocks reach their registers with latest arrivals
+within 8 ps of each other (593.0 ps on core_clk and 585.3 ps on axi_clk at
+SS, run R21), so edges that are aligned at the ports stay aligned at the
+registers. The chip's clock tree must balance the registers of the lanes
+and the scheduler against the block's registers. The timing views model
+the block's tree by a minimum and a maximum clock tree path entry on each
+clock pin. The next table gives those entries, read with the pin driven by
 ``BUFx2_ASAP7_75t_R``, and the arrival at the block's registers that
-follows from them (run R15, ps).
+follows from them (run R21, ps).
 
-.. table:: Clock insertion of the timing views, run R15
+.. table:: Clock insertion of the timing views, run R21
 
    ======= ========== ========== ========== ============ ============
    Corner  Clock      Tree path  Tree path  Registers,   Registers,
                       min        max        earliest     latest
    ======= ========== ========== ========== ============ ============
-   SS      core_clk   455.1      524.7      446.9        569.1
-   SS      axi_clk    518.3      533.3      500.5        569.5
-   TT      core_clk   340.3      388.5      333.0        419.8
-   TT      axi_clk    378.0      388.9      364.4        414.6
-   FF      core_clk   275.2      318.6      268.4        343.1
-   FF      axi_clk    294.4      303.3      283.4        322.7
+   SS      core_clk   472.4      548.7      462.3        593.2
+   SS      axi_clk    535.9      549.2      516.5        585.4
+   TT      core_clk   356.8      417.9      348.0        450.0
+   TT      axi_clk    392.9      402.7      378.1        428.5
+   FF      core_clk   288.1      347.3      280.2        372.7
+   FF      axi_clk    307.7      315.5      295.7        335.2
    ======= ========== ========== ========== ============ ============
 
 The tree path entries carry no derate. The register columns add the
-driver's delay and the 5% early and late derates of the block's SDC, and
-they lie within 0.4 ps of the flat timing of the assembled design at every
-corner (``make handoff-view-arcs``, run R15). The insertion limits are
-600 ps on core_clk and 715 ps on axi_clk at SS.
+driver's delay and the 5% early and late derates of the block's SDC. The
+views are timed on the top's final layout as the sign-off extracts it, as
+flat timing is, and the register columns lie within 2.1 ps of the flat
+timing of the assembled design at every corner (``make
+handoff-view-arcs``, run R21). The insertion limits are 600 ps on core_clk
+and 715 ps on axi_clk at SS.
 
 1.3 Skew
 --------
 
 The skew of the assembled design is given in the next table, from the flat
-clock reports of run R15 (ps).
+clock reports of run R21 (ps).
 
-.. table:: Skew of the assembled design, run R15
+.. table:: Skew of the assembled design, run R21
 
    ================================================= ============ ======= =======
    Quantity                                          Limit        SS      FF
    ================================================= ============ ======= =======
-   core_clk, all 34,585 flop and SRAM clock pins     100          56.9    35.5
-   axi_clk, all 50 flop clock pins                   none         3.6     3.6
-   Station after its partition port register, worst  15 at FF     37.9    11.5
-   Station ahead of its partition port register      none         11.3    23.4
+   core_clk, all 34,585 flop and SRAM clock pins     100          59.1    51.8
+   axi_clk, all 50 flop clock pins                   none         2.2     2.6
+   Station after its partition port register, worst  15 at FF     28.5    1.7
+   Station ahead of its partition port register      none         41.0    42.5
    ================================================= ============ ======= =======
 
 The limit binds a station clocked after the port register it talks to,
 which takes hold slack from the partition's output paths (Mudlark-RF block
-specification, section 3.2). The paths between each copy and its stations
-have at least 55.5 ps of hold slack at FF in R15, and the worst flat hold
-slack of the block is +10.1 ps at FF.
+specification, section 3.2). The stations are aimed 26 ps ahead of their
+port registers, so the ahead row is the larger at both corners. The paths
+between each copy and its stations have at least 60.1 ps of hold slack at
+FF in R21, and the partition's budgets hold in all four copies with at
+least +31.5 ps at SS and +21.9 ps at FF. The worst flat hold slack of the
+block is +5.3 ps at FF, on the output port ``opnd3_valid`` from its
+station register.
 
 2. Resets
 =========
@@ -176,31 +186,32 @@ The block relies on the lanes and the scheduler for the following rules.
 5.1 Top level
 -------------
 
-The outline of ``mudlark_rf`` is 378.108 x 529.2 um (200,095 um²), with the
-origin at its lower left corner. Its 4,642 signal pins lie on M5 and M7
-within the spine's span of the north and south edges (x = 132.084 to
-246.024 um), spread evenly over the tracks of both layers, 2,444 on the
-north edge and 2,198 on the south (R15 abstract). The next table gives their
-order from west to east. Within each group the buses follow the order
-listed, each from bit 0, and the lane buses of every slice are in the order
-of slice 0.
+The outline of ``mudlark_rf`` is 332.424 x 529.2 um (175,919 um²), with the
+origin at its lower left corner. Its 4,642 signal pins lie on M3, M5 and M7
+within the spine's span of the north and south edges (x = 133.164 to
+199.26 um), spread evenly over the tracks of the three layers, 2,444 on
+the north edge and 2,198 on the south (R21 abstract). The north edge holds
+1,055 pins on M3, 794 on M5 and 595 on M7, and the south edge 951, 715 and
+532. The next table gives their order from west to east, with the span of
+the pin centres. Within each group the buses follow the order listed, each
+from bit 0, and the lane buses of every slice are in the order of slice 0.
 
 .. table:: Top-level pins, west to east
 
-   ======= ================================================================== ======
-   Edge    Group                                                              Pins
-   ======= ================================================================== ======
-   North   ``opnd0_valid``, ``opnd0_op``, ``opnd0_data``, ``wb0_valid``,      1,099
+   ======= ================================================================== ====== ====================
+   Edge    Group                                                              Pins   Span in x (um)
+   ======= ================================================================== ====== ====================
+   North   ``opnd0_valid``, ``opnd0_op``, ``opnd0_data``, ``wb0_valid``,      1,099  133.164 to 162.873
            ``wb0_warp``, ``wb0_reg``, ``wb0_data``
-   North   ``rf_ready``, ``issue_ready``, ``issue_valid``, ``issue_op``       67
-   North   ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``                     4
-   North   ``axi_aw``, ``axi_w``, ``axi_b``, ``axi_ar`` and ``axi_r``         98
+   North   ``rf_ready``, ``issue_ready``, ``issue_valid``, ``issue_op``       67     162.896 to 164.688
+   North   ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``                     4      164.709 to 164.796
+   North   ``axi_aw``, ``axi_w``, ``axi_b``, ``axi_ar`` and ``axi_r``         98     164.817 to 167.440
            channels
-   North   ``scan_en``, ``scan_in``, ``scan_out``                             77
-   North   lane buses of slice 1                                              1,099
-   South   lane buses of slice 2                                              1,099
-   South   lane buses of slice 3                                              1,099
-   ======= ================================================================== ======
+   North   ``scan_en``, ``scan_in``, ``scan_out``                             77     167.481 to 169.533
+   North   lane buses of slice 1                                              1,099  169.552 to 199.260
+   South   lane buses of slice 2                                              1,099  133.164 to 166.188
+   South   lane buses of slice 3                                              1,099  166.224 to 199.260
+   ======= ================================================================== ====== ====================
 
 5.2 Partition
 -------------
@@ -215,9 +226,9 @@ south pairs are 5.4 um apart.
    Instance    Origin (um)        Orientation
    =========== ================== ============
    u_slice0    (0, 267.3)         R0
-   u_slice1    (246.024, 267.3)   MY
+   u_slice1    (200.34, 267.3)    MY
    u_slice2    (0, 0)             MX
-   u_slice3    (246.024, 0)       R180
+   u_slice3    (200.34, 0)        R180
    =========== ================== ============
 
 All 1,191 signal pins of ``rf_slice`` are on M4 along its long edge facing
@@ -262,9 +273,10 @@ at both levels (section 9.1).
 
 The block has full scan on 38 chains of at most 1,000 flops each, stitched
 after placement. ``scan_en`` is also the test enable of every clock gate.
-The next table gives the chains as stitched in run R15.
+The next table gives the chains as stitched, in run R16 for the partition
+and in run R21 for the top.
 
-.. table:: Scan chains, run R15
+.. table:: Scan chains, runs R16 and R21
 
    ========== ================================ ============ ================= ==============
    Chains     Owner                            Clock        Flops per chain   Flops
@@ -284,7 +296,8 @@ each partition pin 5.0 ns, as the Mudlark-RF block specification, section
 5.1, derives. Capture cycles run at speed with ``scan_en`` low.
 
 The scan shift simulation (``make check-scan``) passed every chain, 8 in
-the partition and 38 in the top, in runs R12, R14 and R15.
+the partition and 38 in the top, in runs R12, R14, R15 and R16, and on the
+narrower top in R23.
 
 7. Port budgets
 ===============
@@ -325,19 +338,21 @@ partition budgets are given in the Mudlark-RF block specification, section
 8.2.
 
 Flat timing of the assembled design gave the port slacks in the next table
-(run R15, functional mode, ps).
+(run R21, functional mode, ps).
 
-.. table:: Port slack of the assembled design, run R15
+.. table:: Port slack of the assembled design, run R21
 
    ============ ========== ========= ========== =========
    Ports        Setup SS   Hold SS   Setup FF   Hold FF
    ============ ========== ========= ========== =========
-   Inputs       +35.9      +40.7     +294.1     +10.9
-   Outputs      +193.3     +71.3     +406.2     +19.8
+   Inputs       +20.3      +34.7     +285.0     +10.9
+   Outputs      +167.5     +42.9     +385.6     +5.3
    ============ ========== ========= ========== =========
 
-The worst input path at SS runs from ``wb3_valid`` into the writeback
-station of lane 3.
+The worst input path at SS runs from ``wb0_valid`` into the writeback
+station of lane 0. The worst output hold at FF is on ``opnd3_valid``, whose
+budget counts from the mean clock arrival over every register of the
+assembled design, the partitions' included.
 
 8. Power
 ========
@@ -364,14 +379,14 @@ a 5.4 um pitch, as their supply pins.
    M9        whole die, vertical            1.8 um     6.0 um       supply pins of the abstract
    ========= ============================== ========== ============ =============================
 
-The M8 and M9 straps have 1.2 um between VDD and VSS. The R15 abstract
-holds 62 VDD and 63 VSS straps on M9. The chip feeds the block at its M9
+The M8 and M9 straps have 1.2 um between VDD and VSS. The R21 abstract
+holds 55 VDD and 55 VSS straps on M9. The chip feeds the block at its M9
 straps, and any drop above M9 is the chip's.
 
 The static IR drop of the top is computed from bump sites of 16 x 16 um.
 Each rail has a site every 100 um in x and in y, the VDD and VSS rows
 alternate 50 um apart, and the array is centred on the block. On this
-outline that gives four columns at x = 39.05, 139.05, 239.05 and 339.05 um
+outline that gives four columns at x = 16.2, 116.2, 216.2 and 316.2 um
 and eleven rows from y = 14.6 to 514.6 um. VDD takes the southernmost row
 and every second row after it (24 sites), and VSS the rows between (20
 sites). Each site feeds every M9 strap of its rail that it covers, along the
@@ -385,38 +400,46 @@ because the drop figures below rest on it.
 The static IR drop limit is 3% of the supply per rail for the assembled
 design, of which each partition takes 1% from its M6 supply pins and the
 top 2% from the bump sites to the partitions' pins and its own cells. The
-next table gives the figures of the sign-off runs of R15.
+next table gives the figures of the sign-off runs of release 1.1 (R23).
 
 .. table:: IR drop and power
 
-   ======================================= ========== ================================ ======
+   ======================================= ========== ================================ =========
    Figure                                  Limit      Value                            Run
-   ======================================= ========== ================================ ======
-   Static IR drop, partition, VDD          1%         0.66% (4.6 mV)                   R15
-   Static IR drop, partition, VSS          1%         0.76% (5.3 mV)                   R15
-   Static IR drop, top, VDD                2%         1.51% (10.5 mV, at u_slice3)     R15
-   Static IR drop, top, VSS                2%         1.54% (10.8 mV, at u_slice3)     R15
-   Sum of both levels' worst, VDD / VSS    3%         2.17% / 2.30%                    R15
-   Power of the partition, workload run    none       46.6 mW                          R15
-   Power of the block, workload run        none       208.5 mW                         R15
-   ======================================= ========== ================================ ======
+   ======================================= ========== ================================ =========
+   Static IR drop, partition, VDD          1%         0.66% (4.6 mV)                   R23
+   Static IR drop, partition, VSS          1%         0.76% (5.3 mV)                   R23
+   Static IR drop, top, VDD                2%         1.75% (12.3 mV, at u_slice3)     R23
+   Static IR drop, top, VSS                2%         1.82% (12.8 mV, at u_slice3)     R23
+   Sum of both levels' worst, VDD / VSS    3%         2.42% / 2.58%                    R23
+   Power of the partition, workload run    none       46.6 mW                          R23
+   Power of the block, workload run        none       207.8 mW                         R23
+   ======================================= ========== ================================ =========
 
+The top's worst drop lies in u_slice3 at x = 266.4 um on both rails (y =
+132.5 um on VDD and 132.9 um on VSS), halfway between two columns of bump
+sites. It is above the 1.51% on VDD and 1.54% on VSS of release 1.0 (R16).
 The block's power counts each partition with the 46.56 mW of its own run
-(R15), which covers its cells, its clock tree and its eight SRAMs. Each
+(R23), which covers its cells, its clock tree and its eight SRAMs. Each
 active SRAM is counted at 2.5 mW (estimate), 80 mW for the 32 SRAMs of the
 block. Power is computed on the activity of the testbench's workload run.
 
 9. Hand-off views
 =================
 
-``make handoff HANDOFF_RUN=R16`` builds the partition, its abstract and
-timing views and the top, in that order. It then writes the hand-off files
-into ``build/handoff``, one folder for each level, and runs the consistency,
+``make handoff``, with ``HANDOFF_RUN`` naming the run whose figures the
+target table gives, builds the partition, its abstract and timing views
+and the top, in that order. It then writes the hand-off files into
+``build/handoff``, one folder for each level, and runs the consistency,
 coverage and report targets. Every view is copied or generated from the
-routed layout of its level. ``make handoff-views`` writes the views from the
-layouts as they stand, without building, and ``make handoff-sdc`` writes the
-SDC files alone. In the file names MODE stands for ``func`` or ``shift`` and
-CORNER for ``ss``, ``tt`` or ``ff``.
+routed layout of its level. The SPEF of each level is the second
+extraction of its final layout (``6_final_rc.spef``), made as the sign-off
+makes it. The top's timing views are timed on that extraction too, and
+the partition's on the router's own extraction, as in release 1.0.
+``make handoff-views`` writes the views from the
+layouts as they stand, without building, and ``make handoff-sdc`` writes
+the SDC files alone. In the file names MODE stands for ``func`` or
+``shift`` and CORNER for ``ss``, ``tt`` or ``ff``.
 
 The files of the partition are given in the next table.
 
@@ -429,12 +452,14 @@ The files of the partition are given in the next table.
                                    cells
    ``rf_slice.lef``                Abstract with pins on M4 and       abstract script on the routed database   ``handoff-views``
                                    blockages on M1 to M6
-   ``rf_slice_ss.lib``,            Timing model of each corner        abstract script, one session for each    ``handoff-views``
-   ``_tt.lib``, ``_ff.lib``                                           corner, no driving cell on the clock
+   ``rf_slice_ss.lib``,            Timing model of each corner        abstract script on the router's          ``handoff-views``
+   ``_tt.lib``, ``_ff.lib``                                           extraction, one session for each
+                                                                      corner, no driving cell on the clock
    ``rf_slice.v``                  Final netlist without taps and     export script on the routed database     ``handoff-views``
                                    fill
-   ``rf_slice.spef``               Parasitics of the routed layout    copy of the routed partition's           ``handoff-views``
-                                                                      extraction
+   ``rf_slice.spef``               Parasitics of the routed layout    copy of the second extraction of the     ``handoff-views``
+                                                                      routed partition, made as the sign-off
+                                                                      makes it
    ``rf_slice_pins.txt``           Pin order (section 9.1)            pin-order script on the routed database  ``handoff-views``
    ``rf_slice_budgets.txt``        Port budgets (section 9.2)         budget script on the routed database     ``handoff-views``
                                                                       and the partition's SDC of both modes
@@ -452,16 +477,19 @@ The files of the top are given in the next table.
    ``mudlark_rf.gds``              Layout with the four partitions    copy of the routed top's GDS             ``handoff-views``
                                    merged and the SRAMs as empty
                                    cells
-   ``mudlark_rf.lef``              Abstract with pins on M5 and M7,   abstract script on the routed top        ``handoff-views``
-                                   blockages on M1 to M7 and the M8
-                                   and M9 straps as supply pins
-   ``mudlark_rf_ss.lib``,          Timing model of each corner, with  abstract script, one session for each    ``handoff-views``
-   ``_tt.lib``, ``_ff.lib``        clock tree path entries on both    corner, the partitions by their own
-                                   clocks                             views, no driving cell on the clocks
+   ``mudlark_rf.lef``              Abstract with pins on M3, M5 and   abstract script on the routed top        ``handoff-views``
+                                   M7, blockages on M1 to M7 and the
+                                   M8 and M9 straps as supply pins
+   ``mudlark_rf_ss.lib``,          Timing model of each corner, with  abstract script on the second            ``handoff-views``
+   ``_tt.lib``, ``_ff.lib``        clock tree path entries on both    extraction, one session for each
+                                   clocks                             corner, the partitions by their own
+                                                                      views, no driving cell on the clocks
    ``mudlark_rf.v``                Final netlist without taps and     export script on the routed database     ``handoff-views``
                                    fill, partitions as ``rf_slice``
                                    instances
-   ``mudlark_rf.spef``             Parasitics of the top's own nets   copy of the routed top's extraction      ``handoff-views``
+   ``mudlark_rf.spef``             Parasitics of the top's own nets   copy of the second extraction of the     ``handoff-views``
+                                                                      routed top, made as the sign-off makes
+                                                                      it
    ``mudlark_rf_pins.txt``         Pin order (section 9.1)            pin-order script on the routed database  ``handoff-views``
    ``mudlark_rf_MODE_CORNER.sdc``  Plain SDC of one mode and corner   SDC writer on the routed DEF, the        ``handoff-views``
                                                                       parasitics and the project's SDC
@@ -477,11 +505,12 @@ The files of the top are given in the next table.
 The SDC writer times the level as the sign-off does and replaces each
 budget against the registers' mean clock arrival by a plain delay from the
 clock edge at the port, which differs by corner. The files therefore need
-nothing beyond standard SDC. The writer takes the level's extracted
-parasitics, or those of each corner from a sign-off run named by
-``HANDOFF_SIGNOFF_rf_slice`` or ``HANDOFF_SIGNOFF_mudlark_rf``. The top's
-netlist and parasitics cover its own nets only, so flat timing of the block
-needs the partition's netlist and parasitics as well, once for each copy.
+nothing beyond standard SDC. The writer takes the level's second
+extraction, which the hand-off SPEF copies, or the parasitics of each
+corner from a sign-off run named by ``HANDOFF_SIGNOFF_rf_slice`` or
+``HANDOFF_SIGNOFF_mudlark_rf``. The top's netlist and parasitics cover its
+own nets only, so flat timing of the block needs the partition's netlist
+and parasitics as well, once for each copy.
 
 9.1 Pin-order file
 ------------------
@@ -544,7 +573,8 @@ The hand-off has the checks given in the next table. Every check except
 ``handoff-view-arcs`` has a companion target (``handoff-consistency-bad``,
 ``handoff-coverage-bad``, ``handoff-sdc-bad`` and ``handoff-view-check-bad``)
 that runs it on spoiled inputs under ``tests/cases`` and fails unless the
-check refuses them.
+check refuses them. The first three checks were last run in R16, on the
+layout of release 1.0, and were not run on the top of R21.
 
 .. table:: Hand-off checks
 
@@ -561,11 +591,12 @@ check refuses them.
                               netlist and parasitics alone, and its worst slacks must      sign-off (partition) and
                               meet the reference within 0.5 ps                             0.36 ps (top), all 12
                                                                                            files (R16)
-   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     every figure passes (R16)
+   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     all 15 figures pass (R21)
                               of the top's abstract, and an arc on every port of each
                               timing view
-   ``handoff-view-arcs``      Port arcs and clock insertion of each timing view beside     within 1.0 ps at SS and
-                              flat timing at the same corner                               0.7 ps at TT and FF (R16)
+   ``handoff-view-arcs``      Port arcs and clock insertion of each timing view beside     within 2.1 ps of flat
+                              flat timing at the same corner                               timing at SS, TT and FF
+                                                                                           (R21)
    ========================== ============================================================ ============================
 
 10. Limits of the hand-off
@@ -583,11 +614,11 @@ The next table lists what the hand-off does not cover, with the reason.
                                       an estimate.
    DRC over the whole die             The sign-off deck runs on a sample of windows. The partition's GDS
                                       of R15 was drawn thirteen times, which covered 217 of its 378
-                                      windows. The top's GDS of R16 was drawn seven times, which
-                                      covered about 1,310 of its 2,014 windows. The windows never
-                                      drawn were not checked.
+                                      windows. The partial sign-off runs of R20 and R21 on the top of
+                                      release 1.1 left the deck out, so no window of that GDS is
+                                      counted here. The windows never drawn were not checked.
    Liberty area                       The area of each timing view is the sum of the cell areas
-                                      (74,006.9 um² in R15), not the footprint of 200,095 um². The
+                                      (73,782.2 um² in R21), not the footprint of 175,919 um². The
                                       outline must be taken from the LEF.
    Hand-off SDC in other timers       The only reader of these files is the project's own read-back
                                       session on this machine (``handoff-sdc-check``). No timing tool

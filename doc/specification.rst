@@ -633,10 +633,13 @@ into a short piece of one thin strap (run R12).
 The die of release 1.1 (section 6.3) is 332.424 um wide, and the array still
 has four columns of sites, at x = 16.2, 116.2, 216.2 and 316.2 um, and eleven
 rows. Each rail keeps its sites (24 for VDD and 20 for VSS) and its share of
-the block's current, while the die that they feed is 12.8% smaller, so the
-top's drop is expected to stay near that of release 1.0. The spine's own
-cells draw about 11% of the block's power (22 of 208.5 mW in run R16) and lie
-between the two inner columns.
+the block's current on a die 12.1% smaller. The top's drop nevertheless
+rose from 1.51% on VDD and 1.54% on VSS to 1.75% and 1.82% (run R23),
+because the worst place of u_slice3 now lies halfway between two columns of
+sites, 50 um from each. Added to the partition's 0.66% and 0.76%, the sum is
+at most 2.42% and 2.58%, within the 3% per rail. The spine's own cells draw
+about 11% of the block's power (22 of 207.8 mW in run R23) and lie between
+the two inner columns.
 
 Power comes from the activity of the workload run. Each active SRAM is counted
 at 2.5 mW (estimate), which is 20 mW per slice and 80 mW for the block. The

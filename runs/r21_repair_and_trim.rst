@@ -58,8 +58,10 @@ insertion of 596.8 ps at SS against 563.8 ps, 3.2 ps under the limit of
 each final layout, made as the sign-off makes it (``6_final_rc.spef``).
 The partition's own figures barely move, since it has no wide wire. The
 insertion figures of release 1.0 (568.9 ps at SS) came from the router's
-extraction and are about 30 ps low by this reading. That layout was not
-measured again.
+extraction of a trunk of the same kind, which on this layout read 33 ps
+fast. That layout was not measured again, so its figure on the sign-off's
+extraction is not known. On the final layout of R21, with the trunk of the
+least width, the two extractions give 585.9 and 593.0 ps.
 
 3. Trunk of the least width
 ===========================
@@ -68,7 +70,10 @@ The trunk became three buffers joined by two hops of M7 wire of the least
 width, still with 0.1 um of spacing. Extracted as the sign-off extracts
 it, the core insertion fell from 596.8 to 593.0 ps at SS, and the repair
 stage's setup at SS rose from +18.6 to +44.5 ps, since the core and AXI
-trees no longer part by the misread trunk. Flat hold at FF was then -2.5 ps
+trees no longer part by the misread trunk. The new tree moved the global
+route's overflow from 0 to 77 edges, scattered over the north station rows
+(tightest gcell 106%), and detailed routing finished with no violation, so
+the run went on. Flat hold at FF was then -2.5 ps
 on the output port ``opnd3_valid``, and the least output hold budget
 margin at SS +10.2 ps.
 
@@ -118,7 +123,7 @@ figures.
    ========================================== ============ ============
 
 Times are in ps from ``make check-targets``. R20's column read the
-router's extraction, so its insertion is low by about 30 ps. The least
+router's extraction, which read the wide trunk 33 ps fast. The least
 flat hold at FF is the output port ``opnd3_valid``, whose budget counts
 from the mean over every register of the assembled design, the partitions'
 included. The sign-off of the top alone counts its own registers and reads
