@@ -573,8 +573,10 @@ The hand-off has the checks given in the next table. Every check except
 ``handoff-view-arcs`` has a companion target (``handoff-consistency-bad``,
 ``handoff-coverage-bad``, ``handoff-sdc-bad`` and ``handoff-view-check-bad``)
 that runs it on spoiled inputs under ``tests/cases`` and fails unless the
-check refuses them. The first three checks were last run in R16, on the
-layout of release 1.0, and were not run on the top of R21.
+check refuses them. The results below are those of the hand-off of run
+R23, written with the sign-off folders of that run named for the SDC
+read-back. The runs on spoiled inputs were made in the same build folder,
+and every check refused its bad input.
 
 .. table:: Hand-off checks
 
@@ -582,21 +584,21 @@ layout of release 1.0, and were not run on the top of R21.
    Make target                Check                                                        Result
    ========================== ============================================================ ============================
    ``handoff-consistency``    The views of each level come from the layout of the other    both levels consistent
-                              that is handed off with them, by the content of each file    (R16)
+                              that is handed off with them, by the content of each file    (R23)
    ``handoff-coverage``       Every pin in the order of section 5.2 at the partition and   1,191 pins in order in
                               in each placed copy, and every partition budget held in      all four copies, 136 and
                               each copy at SS and FF in both modes                         144 budget sides held
-                                                                                           (R16)
+                                                                                           (R23)
    ``handoff-sdc-check``      A new session reads each hand-off SDC with the hand-off      within 0.26 ps of the
                               netlist and parasitics alone, and its worst slacks must      sign-off (partition) and
-                              meet the reference within 0.5 ps                             0.36 ps (top), all 12
-                                                                                           files (R16)
-   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     all 15 figures pass (R21)
+                              meet the reference within 0.5 ps                             0.30 ps (top), all 12
+                                                                                           files (R23)
+   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     all 15 figures pass (R23)
                               of the top's abstract, and an arc on every port of each
                               timing view
    ``handoff-view-arcs``      Port arcs and clock insertion of each timing view beside     within 2.1 ps of flat
                               flat timing at the same corner                               timing at SS, TT and FF
-                                                                                           (R21)
+                                                                                           (R23)
    ========================== ============================================================ ============================
 
 10. Limits of the hand-off
@@ -614,9 +616,10 @@ The next table lists what the hand-off does not cover, with the reason.
                                       an estimate.
    DRC over the whole die             The sign-off deck runs on a sample of windows. The partition's GDS
                                       of R15 was drawn thirteen times, which covered 217 of its 378
-                                      windows. The partial sign-off runs of R20 and R21 on the top of
-                                      release 1.1 left the deck out, so no window of that GDS is
-                                      counted here. The windows never drawn were not checked.
+                                      windows. The top's GDS of release 1.1 was drawn three times, by
+                                      the default draw of R23 and seeds 2 and 3, which covered about
+                                      700 of its 1,802 windows (R23). The windows never drawn were not
+                                      checked.
    Liberty area                       The area of each timing view is the sum of the cell areas
                                       (73,782.2 um² in R21), not the footprint of 175,919 um². The
                                       outline must be taken from the LEF.
