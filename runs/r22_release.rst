@@ -194,9 +194,10 @@ drew thirteen times (217 covered).
 
 The top's GDS of R22, which holds the same layout as R23's (the two files
 differ as bytes, and KLayout's layout comparison finds their layouts
-identical), was drawn again with seeds 2 and 3, each ``--only drc`` with
-its own output folder, at two cores each beside the release run and the
-hand-off. Each draw passed with no violation.
+identical), was drawn again with seeds 2 to 5, each ``--only drc`` with
+its own output folder and at two cores, seeds 2 and 3 beside the release
+run and seeds 4 and 5 beside the hand-off. Each draw passed with no
+violation, in 4,392 to 4,598 s.
 
 .. code-block:: text
 
@@ -204,7 +205,7 @@ hand-off. Each draw passed with no violation.
            note: the deck ran on 361 of the die's 1802 windows; --seed draws others
 
 Counted by the place of each window's cell layers, the default draw and
-these cover about 700 of the top's 1,802 windows. The count is a
+these cover about 926 of the top's 1,802 windows. The count is a
 little low, since it takes windows of a draw whose cells lie alike as one.
 The other windows were not checked.
 
@@ -225,7 +226,7 @@ These weaknesses stand:
   scattered over the north station rows, which detailed routing cleared.
 * The testbench's issue-latency figure counts queueing behind a conflict
   (R16, section 2).
-* About 1,100 of the top's 1,802 DRC windows and 161 of the partition's
+* About 876 of the top's 1,802 DRC windows and 161 of the partition's
   378 were never drawn, so they were not checked (section 4).
 * The three surviving mutants, 29 and 91 of the partition and 106 of the
   top, have no test in the top's testbench (R16, section 1).
