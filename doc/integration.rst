@@ -615,11 +615,11 @@ The next table lists what the hand-off does not cover, with the reason.
    SRAM power                         a 10% derate at SS and FF, and every figure that rests on them is
                                       an estimate.
    DRC over the whole die             The sign-off deck runs on a sample of windows. The partition's GDS
-                                      of R15 was drawn thirteen times, which covered 217 of its 378
-                                      windows. The top's GDS of release 1.1 was drawn five times, by
-                                      the default draw of R23 and seeds 2 to 5, which covered about
-                                      926 of its 1,802 windows (R23). The windows never drawn were not
-                                      checked.
+                                      was drawn fourteen times (R15, R16 and R23), which covered 217 or
+                                      more of its 378 windows. The top's GDS of release 1.1 was drawn
+                                      24 times, by the default draw of R23 and seeds 2 to 24, which
+                                      covered 1,697 of its 1,802 windows (R23). The windows never drawn
+                                      were not checked.
    Liberty area                       The area of each timing view is the sum of the cell areas
                                       (73,782.2 um² in R21), not the footprint of 175,919 um². The
                                       outline must be taken from the LEF.

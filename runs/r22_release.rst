@@ -196,18 +196,29 @@ The top's GDS of R22, which holds the same layout as R23's (the two files
 differ as bytes, and KLayout's layout comparison finds their layouts
 identical), was drawn again with seeds 2 to 5, each ``--only drc`` with
 its own output folder and at two cores, seeds 2 and 3 beside the release
-run and seeds 4 and 5 beside the hand-off. Each draw passed with no
-violation, in 4,392 to 4,598 s.
+run and seeds 4 and 5 beside the hand-off. The GDS of R23 itself was then
+drawn with seeds 6 to 24 in the same way, six or seven draws at a time.
+Each draw passed with no violation, in 4,392 to 5,201 s. A first start
+of seeds 19 to 25 was stopped three minutes in, when the disk filled, and
+seeds 19 to 24 were started again.
 
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 4465 s
            note: the deck ran on 361 of the die's 1802 windows; --seed draws others
 
-Counted by the place of each window's cell layers, the default draw and
-these cover about 926 of the top's 1,802 windows. The count is a
-little low, since it takes windows of a draw whose cells lie alike as one.
-The other windows were not checked.
+A window is told apart by the centre of the via shapes that the command
+clips into it, which is the same in every draw that takes the window.
+Counted so, the default draw and seeds 2 to 24 cover 1,697 of the
+top's 1,802 windows, and the first five draws 981. The figure of 926
+given for those five before was counted by the cell layers, which takes
+windows whose cells lie alike as one. The other 105 windows were not
+checked.
+
+The partition's GDS was drawn once more, with seed 15 at one core, and
+passed with no violation in 2,175 s. Of its 76 windows, 35 lie outside
+R23's default draw. The windows of the thirteen earlier draws were not
+kept, so the partition's count stays at 217 or more of its 378 windows.
 
 5. Open
 =======
@@ -222,11 +233,12 @@ These weaknesses stand:
 * Flat hold at FF is +5.3 ps, on the output port ``opnd3_valid``, whose
   budget counts from the mean over every register of the assembled design
   (R21, section 4).
-* The top's global route overflows 77 gcell edges before its repair,
-  scattered over the north station rows, which detailed routing cleared.
+* The top's global route overflows 77 gcell edges before its repair, 61
+  of them in the north station rows, 12 in the south ones and 3
+  elsewhere, each by one track. Detailed routing cleared them.
 * The testbench's issue-latency figure counts queueing behind a conflict
   (R16, section 2).
-* About 876 of the top's 1,802 DRC windows and 161 of the partition's
-  378 were never drawn, so they were not checked (section 4).
+* 105 of the top's 1,802 DRC windows and at most 161 of the
+  partition's 378 were never drawn, so they were not checked (section 4).
 * The three surviving mutants, 29 and 91 of the partition and 106 of the
   top, have no test in the top's testbench (R16, section 1).
