@@ -6,6 +6,7 @@ module rf_bank_arbiter #(
 ) (
     input  logic                                     clk,
     input  logic                                     rst_n,
+    input  logic                                     scan_en,
     input  logic                                     steal_enable,
     input  logic                                     head_valid,
     input  logic [21:0]                              head_op,
@@ -35,12 +36,16 @@ module rf_bank_arbiter #(
     output logic                                     evt_steal
 );
 
-    // Assertions start once a reset has been seen, because a simulation
-    // from a random start breaks every invariant until then
+    // Assertions hold from a core reset until the next scan shift. Before
+    // the reset the state is random, and shift fills the registers with
+    // chain data, so no invariant applies until a reset restarts the logic.
     bit checking = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (scan_en !== 1'b0) begin
+            checking <= 1'b0;
+        end
+        else if (!rst_n) begin
             checking <= 1'b1;
         end
     end
@@ -155,8 +160,8 @@ module rf_bank_arbiter #(
         end
 
         // Invariants
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) ({write_bank[b], head_grant[b], bank_grant[b]} & ({write_bank[b], head_grant[b], bank_grant[b]} - 1'b1)) == '0);
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !write_bank[b] || reserved[b]);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) ({write_bank[b], head_grant[b], bank_grant[b]} & ({write_bank[b], head_grant[b], bank_grant[b]} - 1'b1)) == '0);
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !write_bank[b] || reserved[b]);
 
     end
 
@@ -204,7 +209,7 @@ module rf_bank_arbiter #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (allocate_pointer != '0) && ((allocate_pointer & (allocate_pointer - 1'b1)) == '0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(|(allocate_pointer & collector_valid)) || (&collector_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) (allocate_pointer != '0) && ((allocate_pointer & (allocate_pointer - 1'b1)) == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !(|(allocate_pointer & collector_valid)) || (&collector_valid));
 
 endmodule

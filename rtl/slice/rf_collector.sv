@@ -29,12 +29,16 @@ module rf_collector #(
     output logic [3:0][6:0]                request_address
 );
 
-    // Assertions start once a reset has been seen, because a simulation
-    // from a random start breaks every invariant until then
+    // Assertions hold from a core reset until the next scan shift. Before
+    // the reset the state is random, and shift fills the registers with
+    // chain data, so no invariant applies until a reset restarts the logic.
     bit checking = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (scan_en !== 1'b0) begin
+            checking <= 1'b0;
+        end
+        else if (!rst_n) begin
             checking <= 1'b1;
         end
     end
@@ -136,10 +140,10 @@ module rf_collector #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !allocate || !valid || dispatch);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !dispatch || full);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (load & loaded) == '0);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (granted_now & granted) == '0);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !allocate || (load == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !allocate || !valid || dispatch);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !dispatch || full);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) (load & loaded) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) (granted_now & granted) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !allocate || (load == '0));
 
 endmodule

@@ -17,12 +17,16 @@ module rf_dispatch #(
     output logic [767:0]                         opnd_data
 );
 
-    // Assertions start once a reset has been seen, because a simulation
-    // from a random start breaks every invariant until then
+    // Assertions hold from a core reset until the next scan shift. Before
+    // the reset the state is random, and shift fills the registers with
+    // chain data, so no invariant applies until a reset restarts the logic.
     bit checking = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (scan_en !== 1'b0) begin
+            checking <= 1'b0;
+        end
+        else if (!rst_n) begin
             checking <= 1'b1;
         end
     end
@@ -95,6 +99,6 @@ module rf_dispatch #(
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (dispatch_pointer != '0) && ((dispatch_pointer & (dispatch_pointer - 1'b1)) == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) (dispatch_pointer != '0) && ((dispatch_pointer & (dispatch_pointer - 1'b1)) == '0));
 
 endmodule

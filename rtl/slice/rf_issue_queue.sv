@@ -15,12 +15,16 @@ module rf_issue_queue (
     output logic            issue_credit
 );
 
-    // Assertions start once a reset has been seen, because a simulation
-    // from a random start breaks every invariant until then
+    // Assertions hold from a core reset until the next scan shift. Before
+    // the reset the state is random, and shift fills the registers with
+    // chain data, so no invariant applies until a reset restarts the logic.
     bit checking = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (scan_en !== 1'b0) begin
+            checking <= 1'b0;
+        end
+        else if (!rst_n) begin
             checking <= 1'b1;
         end
     end
@@ -137,8 +141,8 @@ module rf_issue_queue (
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !head_allocate || head_valid);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) empty == (count == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) !head_allocate || head_valid);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checking) empty == (count == '0));
 
 endmodule

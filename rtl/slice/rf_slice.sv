@@ -120,6 +120,7 @@ module rf_slice #(
     ) u_arbiter (
         .clk                (clk),
         .rst_n              (rst_n_q),
+        .scan_en            (scan_en),
         .steal_enable       (steal_enable),
         .head_valid         (head_valid),
         .head_op            (head_op[21:0]),

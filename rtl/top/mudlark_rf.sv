@@ -130,6 +130,7 @@ module mudlark_rf (
     ) u_issue_broadcast (
         .clk                (clk),
         .core_reset_n       (core_reset_n),
+        .scan_en            (scan_en),
         .issue_valid        (issue_valid),
         .issue_op           (issue_op),
         .issue_ready        (issue_ready),

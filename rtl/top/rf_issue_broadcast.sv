@@ -7,6 +7,7 @@ module rf_issue_broadcast #(
 ) (
     input  logic              clk,
     input  logic              core_reset_n,
+    input  logic              scan_en,
 
     input  logic              issue_valid,
     input  logic [63:0]       issue_op,
@@ -18,12 +19,16 @@ module rf_issue_broadcast #(
     input  logic [SLICES-1:0] slice_issue_credit
 );
 
-    // Assertions start once a reset has been seen, because a simulation
-    // from a random start breaks every invariant until then
+    // Assertions hold from a core reset until the next scan shift. Before
+    // the reset the state is random, and shift fills the registers with
+    // chain data, so no invariant applies until a reset restarts the logic.
     bit checking = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (scan_en !== 1'b0) begin
+            checking <= 1'b0;
+        end
+        else if (!core_reset_n) begin
             checking <= 1'b1;
         end
     end
@@ -98,7 +103,7 @@ module rf_issue_broadcast #(
 
         // Accepted operations minus returned credits never exceed the queue
         credit_range : assert property (
-            @(posedge clk) disable iff (rf_ready !== 1'b1 || !checking)
+            @(posedge clk) disable iff (rf_ready !== 1'b1 || scan_en !== 1'b0 || !checking)
             credit_count[slice] <= FULL_COUNT
         );
     end
@@ -116,7 +121,7 @@ module rf_issue_broadcast #(
     end
 
     issue_ready_needs_rf_ready : assert property (
-        @(posedge clk) disable iff (!checking)
+        @(posedge clk) disable iff (scan_en !== 1'b0 || !checking)
         issue_ready !== 1'b1 || rf_ready === 1'b1
     );
 
