@@ -93,9 +93,11 @@ set_input_delay  {*}$core_clock -max 750 [get_ports wb_reserve*]
 set_input_delay  {*}$core_clock -min 0   [get_ports wb_reserve*]
 
 # Reset and configuration, from registers beside the slice. These
-# registers sit on the slice's own branch of the top's tree but may be
-# clocked up to 15 ps ahead of the slice's mean at FF, so their hold
-# buffers go into the slice against a minimum of -30 ps.
+# registers hang on the stations' branch of the top's tree, aimed 26 ps
+# ahead of the port registers and landing within one delay step of about
+# 10 ps, so they may be clocked up to 36 ps ahead of the slice's mean at
+# FF. The minimum of -30 ps still holds, because their earliest arrival
+# at FF lies about 80 ps above what the input registers need.
 set_input_delay  {*}$core_clock -max 500 [get_ports {rst_n cfg_steal_en}]
 set_input_delay  {*}$core_clock -min -30 [get_ports {rst_n cfg_steal_en}]
 
