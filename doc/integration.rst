@@ -116,8 +116,9 @@ station register.
 
 Both resets are active low and may be asserted and released at any time.
 Each is synchronized by two flops in its own domain, for assertion as well
-as release, so the chip needs no synchronizer of its own. The next table
-gives what each reset alone does at the ports.
+as release, so the chip needs no synchronizer of its own. Each reset must
+be held low for at least two periods of its own clock, or it may be missed.
+The next table gives what each reset alone does at the ports.
 
 .. table:: Effect of each reset alone
 
@@ -146,9 +147,10 @@ specification, section 1.2.
 ``rf_ready`` is registered and tells the lanes and the scheduler that the
 core accepts transfers. It falls only when a core reset takes effect. The
 writeback ports have no ready, so the lanes must not present a writeback
-while ``rf_ready`` is low, because the block drops it. A writeback accepted
-within the four edges before ``rf_ready`` falls may also be lost, so the
-lanes must treat results in flight at a core reset as lost. ``issue_ready``
+while ``rf_ready`` is low, because the block drops it. A writeback sampled
+at the edge at which ``rf_ready`` falls, or at one of the three edges before
+it, may be lost. Every earlier one is written. The lanes must therefore treat
+results in flight at a core reset as lost. ``issue_ready``
 is low whenever ``rf_ready`` is low, and the scheduler needs no separate
 check.
 

@@ -37,7 +37,8 @@ In scan shift mode ``clk`` runs at 10 ns and ``axi_clk`` at 20 ns at most.
 Both resets are active low and may be asserted and released at any time
 relative to the clocks. Each passes through a two-stage synchronizer in its
 own domain, for assertion as well as release, before it reaches any logic.
-Every register that has a reset takes it synchronously.
+Every register that has a reset takes it synchronously. Each reset must be
+held low for at least two periods of its own clock, or it may be missed.
 
 .. table:: Resets
 
@@ -71,8 +72,9 @@ the next table. Edge 1 is the first edge after the change of ``rst_n``.
 ``rf_ready`` is registered. It falls when a core reset takes effect and rises
 in the first cycle in which both the issue port and all four writeback ports
 accept again. It never falls in normal operation. ``issue_ready`` is high only
-while ``rf_ready`` is high. A writeback accepted within the four edges before
-``rf_ready`` falls may be lost. The register contents themselves are not
+while ``rf_ready`` is high. A writeback sampled at the edge at which
+``rf_ready`` falls, or at one of the three edges before it, may be lost.
+Every earlier one is written. The register contents themselves are not
 cleared by either reset.
 
 An AXI reset takes effect within three ``axi_clk`` edges, and the AXI slave
@@ -169,7 +171,9 @@ slice number.
 The slice has no issue ready. The top keeps a credit counter for each slice
 (section 7.1) so that the slice's issue queue never overflows. Every input of
 the slice is registered at the slice's edge, and every output is driven by a
-register.
+register. ``rst_n`` is registered like every other input. The slice is
+cleared at the edge after the one that samples ``rst_n`` low, and takes
+operations and writebacks from the edge after the one that samples it high.
 
 4. Operation word and register mapping
 ======================================
@@ -245,9 +249,10 @@ is sampled at edge W0, when ``wbN_valid`` and ``rf_ready`` are both high.
 The four slices make the same decisions in every cycle, so ``opndN_valid`` is
 equal for the four slices in every cycle, and ``opndN_op`` from the first
 dispatch after power-up on. While ``opndN_valid`` is low, ``opndN_op`` and
-``opndN_data`` hold the values of the last dispatch. ``opndN_valid`` is low in
-every cycle in which ``rf_ready`` was low at the edge before, so a core reset
-drops the operations in flight.
+``opndN_data`` hold the values of the last dispatch. ``opndN_valid`` is high
+after an edge only if ``rf_ready`` was high at that edge, so it can be high in
+the first cycle in which ``rf_ready`` is low, with an operation accepted
+before the reset. The other operations in flight are dropped.
 
 6. Slice operation
 ==================
@@ -329,11 +334,12 @@ With stealing on, a conflict-free operation holds its collector for four
 cycles, so four or more collectors sustain one operation per cycle and 768
 operand bits per slice per cycle, 3,072 for the block. With stealing off it
 holds the collector for five cycles, which the five collectors also
-sustain. An operation is conflict-free
-when its valid sources lie in different banks and no writeback arbitrated in
-its allocation cycle reserves one of those banks. A writeback sampled in the
-same cycle as the operation's issue is arbitrated in the operation's
-allocation cycle.
+sustain. An operation is conflict-free when its valid sources lie in
+different banks and no writeback arbitrated in the cycle of its first
+requests reserves one of those banks. With stealing on that is its
+allocation cycle, which arbitrates the writebacks sampled at its issue edge,
+and with stealing off the next cycle, which arbitrates those sampled one
+edge later.
 
 7. Top operation
 ================
@@ -370,10 +376,12 @@ core register, so the slices change behaviour in the same cycle. A write of
 STEAL_EN governs the arbitration whose grants load at the fourth core edge
 after the edge at which the write completes, at the latest. After an AXI
 reset, the reset value of STEAL_EN governs the arbitration whose grants load
-at the eighth core edge after ``axi_rst_n`` falls, at the latest. A write
-of 1 to COUNTER_CLEAR clears the counters at the second core edge after the
-edge at which the write completes, and an event of the cycle before that
-edge is not counted. Two 32-bit
+at the tenth core edge after ``axi_rst_n`` falls, at the latest. The events
+of an arbitration are counted at the second core edge after the edge at
+which its grants load. A write of 1 to COUNTER_CLEAR clears the counters at
+the second core edge after the edge at which the write completes, so the
+events of the arbitrations whose grants load at or before that completing
+edge are not counted. Two 32-bit
 counters per slice count the cycles in which ``evt_conflict`` and
 ``evt_steal`` are high. They wrap at 2^32. A core reset clears them, and an
 AXI reset leaves them unchanged.
@@ -383,8 +391,9 @@ AXI reset leaves them unchanged.
 
 The slave has a 32-bit data bus and an 8-bit byte address. Address bits 1:0
 are ignored. It accepts the write address and the write data in either order
-or together. The register is written, and ``axi_bvalid`` rises, at the edge
-after both are held, which is called the edge at which the write completes.
+or together. The register is written, and ``axi_bvalid`` rises, at the
+``axi_clk`` edge after the one that accepts the later of the two, or both,
+which is called the edge at which the write completes.
 Read data is taken at the edge that accepts the read address, and
 ``axi_rvalid`` rises at that edge. The slave takes one write and one read at a
 time, and the next after the response has been accepted.
