@@ -65,7 +65,7 @@
       "+test=registers +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11",
-      "+test=short_reset +seed=12"
+      "+test=short_reset +seed=12 +then=scan_shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -122,6 +122,8 @@ module mudlark_rf_tb;
   localparam int  AXI_TIMEOUT    = 64;
   localparam int  BITS_PER_OP    = 768;
   localparam int  MODEL_LIMIT    = 64;
+  localparam real SHIFT_CYCLE_NS = 10.0;
+  localparam int  SHIFT_CYCLES   = 40;
 
   // A change of STEAL_EN governs the arbitration of the cycle that ends at
   // the fourth core edge after the axi_clk edge that changes it, or an
@@ -129,7 +131,7 @@ module mudlark_rf_tb;
   localparam int  STEAL_LAST     = 3;
   localparam int  AXI_RESET_LAST = 4;
 
-  typedef enum int {OP_NONE, OP_STREAM, OP_CONFLICT, OP_FREE, OP_ANY, OP_MIXED} op_style_t;
+  typedef enum int {OP_NONE, OP_STREAM, OP_CONFLICT, OP_FREE, OP_ANY, OP_MIXED, OP_CLUSTER} op_style_t;
   typedef enum int {WB_NONE, WB_PRELOAD, WB_PAIRED, WB_RANDOM, WB_ONE_PORT, WB_STALL, WB_MIXED, WB_SKEWED} wb_style_t;
   typedef enum int {TOGETHER, ADDRESS_FIRST, DATA_FIRST} write_order_t;
 
@@ -137,6 +139,7 @@ module mudlark_rf_tb;
   int             seed;
   int             collectors;
   real            period_ns;
+  real            clock_ns;
   real            sample_ns;
 
   random_source      random;
@@ -155,17 +158,24 @@ module mudlark_rf_tb;
   // Clocks
   // ====================================================================
 
+  // A new period is set just after a sample point. The low phase under way
+  // keeps its length, so the period changes from the next rising edge.
+  function automatic void set_clock(real period);
+    clock_ns  = period;
+    sample_ns = period / 2.0 - ((period / 8.0 < 0.05) ? period / 8.0 : 0.05);
+  endfunction
+
   // axi_clk toggles on every rising edge of clk, so its rising edges fall
   // on alternate core edges
   initial begin
     period_ns = 1.25;
     void'($value$plusargs("period_ns=%f", period_ns));
-    sample_ns = period_ns / 2.0 - ((period_ns / 8.0 < 0.05) ? period_ns / 8.0 : 0.05);
+    set_clock(period_ns);
     forever begin
-      #(period_ns / 2.0);
+      #(clock_ns / 2.0);
       clk     = 1'b1;
       axi_clk = ~axi_clk;
-      #(period_ns / 2.0);
+      #(clock_ns / 2.0);
       clk     = 1'b0;
     end
   end
@@ -183,16 +193,21 @@ module mudlark_rf_tb;
     end
   endfunction
 
-  function automatic void finish_run();
-    $display("FIGURE cycles %0d", edge_number);
+  function automatic void print_summary();
     if (errors == 0) begin
       $display("%s: %0d operations dispatched per slice, %0d of them at the edge the slice model gives",
                test_name, boards[0].dispatched, exact_dispatches);
       $display("%s: issue_ready compared in %0d cycles, low with a credit left in %0d", test_name, exact_checks, ready_held_low);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
     end
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", edge_number);
+    print_summary();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
   endfunction
 
@@ -242,6 +257,9 @@ module mudlark_rf_tb;
   bit             follow_armed;
   int             follow_warp;
   int             follow_register;
+
+  // Functional inputs drawn at random in scan shift
+  bit             shift_inputs;
 
   // Core reset probe
   bit             reset_probe;
@@ -406,6 +424,25 @@ module mudlark_rf_tb;
     return make_op(warp, registers, valid, 42'(traffic.next()));
   endfunction
 
+  // Three sources, two or three of them in one bank
+  function automatic op_t cluster_op();
+    int warp   = traffic.below(WARPS);
+    int bank   = traffic.below(BANKS);
+    int high   = traffic.below(8);
+    int lone   = traffic.below(SOURCES);
+    int registers [SOURCES];
+    bit valid     [SOURCES];
+    for (int slot = 0; slot < SOURCES; slot++) begin
+      registers[slot] = register_in_bank(warp, bank, high + slot);
+      valid[slot]     = 1;
+    end
+    if (traffic.chance(50)) begin
+      int other = (bank + 1 + traffic.below(BANKS - 1)) & 3;
+      registers[lone] = register_in_bank(warp, other, traffic.below(8));
+    end
+    return make_op(warp, registers, valid, 42'(traffic.next()));
+  endfunction
+
   function automatic op_t next_op(output bit bounded, output bit [BANKS-1:0] free);
     op_style_t style = op_style;
     op_t       op;
@@ -421,6 +458,7 @@ module mudlark_rf_tb;
         OP_STREAM:   op = stream_op();
         OP_CONFLICT: op = conflict_op();
         OP_FREE:     op = free_op(traffic.below(SOURCES + 1));
+        OP_CLUSTER:  op = cluster_op();
         default:     op = any_op();
       endcase
     end
@@ -599,13 +637,26 @@ module mudlark_rf_tb;
     end
   endfunction
 
+  function automatic void drive_shift_inputs();
+    issue_valid = traffic.chance(50);
+    issue_op    = 64'(traffic.next());
+    for (int port = 0; port < SLICES; port++) begin
+      wb_valid[port] = traffic.chance(50);
+      wb_warp[port]  = 4'(traffic.next());
+      wb_reg[port]   = 5'(traffic.next());
+      wb_data[port]  = traffic.row();
+    end
+  endfunction
+
   always @(negedge clk) begin
     bit will_accept;
     if (op_offered && op_taken)
       op_offered = 0;
     op_taken = 0;
 
-    if (script_issue.size() > 0) begin
+    if (shift_inputs) begin
+      drive_shift_inputs();
+    end else if (script_issue.size() > 0) begin
       drive_script();
     end else begin
       if (!op_offered) begin
@@ -1077,8 +1128,8 @@ module mudlark_rf_tb;
     observe_dispatches();
     check_outstanding();
 
-    reserve  = take_writebacks();
-    accepted = take_issue();
+    reserve  = armed ? take_writebacks() : '0;
+    accepted = armed && take_issue();
     manage_exact(accepted);
     if (exact_on) begin
       foreach (models[index])
@@ -1468,14 +1519,16 @@ module mudlark_rf_tb;
     axi_rise_edge = axi_edge_number + 1;
   endtask
 
+  // Call at time zero or at an AXI drive point, because the edges in reset
+  // are counted from the next sample
   task automatic power_on();
-    rst_n       = 1'b0;
-    axi_rst_n   = 1'b0;
+    rst_n          = 1'b0;
+    axi_rst_n      = 1'b0;
+    core_fall_edge = edge_number + 1;
+    axi_fall_edge  = axi_edge_number + 1;
     wait_edges(4);
     armed       = 1;
     axi_armed   = 1;
-    core_fall_edge = 1;
-    axi_fall_edge  = 1;
     wait_edges(6);
     axi_reset_release();
     wait_edges(4);
@@ -1484,6 +1537,39 @@ module mudlark_rf_tb;
     while (rf_ready !== 1'b1)
       @(sampled);
     wait_edges(4);
+  endtask
+
+  // ====================================================================
+  // Scan shift
+  // ====================================================================
+
+  // In shift the registers hold chain data and any row may be written, so
+  // the core's checks stay off and no row is known until a core reset has
+  // restarted the slices. The AXI checks are held off with them.
+  function automatic void scan_disarm();
+    armed            = 0;
+    axi_armed        = 0;
+    skipping         = 1;
+    exact_on         = 0;
+    counters_tracked = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      boards[slice].clear();
+      have_last[slice] = 0;
+      for (int row = 0; row < ROWS; row++)
+        registers.forget(slice, row / REGISTERS, row % REGISTERS);
+    end
+  endfunction
+
+  // Core checks return once the reset has acted, as at power-up
+  task automatic scan_reset(int hold);
+    core_reset_assert();
+    wait_edges(4);
+    armed     = 1;
+    axi_armed = 1;
+    wait_edges(hold - 4);
+    core_reset_release();
+    while (rf_ready !== 1'b1)
+      @(sampled);
   endtask
 
   // ====================================================================
@@ -1830,6 +1916,63 @@ module mudlark_rf_tb;
     print_latency();
   endtask
 
+  // Operations with two or three sources in one bank fill the collectors,
+  // and scan shift starts before they have dispatched. The functional inputs
+  // are drawn at random in shift, as scan_in is, because a collector only
+  // takes a word with other valid sources from a newly accepted operation.
+  // A core reset must then restart the function, which preloaded traffic
+  // checks.
+  task automatic test_scan_shift();
+    int burst = 10 + random.below(41);
+    int gap   = 1 + random.below(4);
+    int hold  = 6 + random.below(4);
+    int in_flight;
+
+    // issue in every cycle
+    if (rf_ready !== 1'b1)
+      fail("rf_ready is low at the start of the scan shift run");
+    start_traffic(OP_CLUSTER, WB_NONE, 100000, 100, 0, 0);
+    wait_edges(burst);
+    stop_traffic();
+    op_offered = 0;
+    set_clock(SHIFT_CYCLE_NS);
+
+    // shift
+    @(negedge clk);
+    scan_en = 1'b1;
+    scan_in = 38'(random.next());
+    @(sampled);
+    in_flight = boards[0].outstanding();
+    $display("scan shift: %0d operations accepted in %0d cycles of issue, %0d in flight when scan_en rose",
+             accepted_total, burst, in_flight);
+    if (in_flight == 0)
+      fail("no operation in flight when scan_en rose, so the shift meets no busy collector");
+    scan_disarm();
+    shift_inputs = 1;
+    for (int cycle = 1; cycle < SHIFT_CYCLES; cycle++) begin
+      @(negedge clk);
+      scan_in = 38'(random.next());
+    end
+    @(sampled);
+    shift_inputs = 0;
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(sampled);
+    set_clock(period_ns);
+
+    // core reset
+    wait_edges(gap);
+    scan_reset(hold);
+    check_read(ADDRESS_STATUS, 0, "after the scan shift");
+
+    // checked traffic
+    preload();
+    run_traffic(OP_MIXED, WB_MIXED, 400, 80, 50, 0, "after the scan shift");
+    check_counters("after the scan shift");
+    print_latency();
+  endtask
+
   // AXI reset while the core runs with stealing off. The reset returns
   // CONTROL to 1, which the slices follow, so steals are counted and, with
   // four collectors, the stream speeds up from 0.8 to one operation per
@@ -2110,35 +2253,31 @@ module mudlark_rf_tb;
   // Main
   // ====================================================================
 
-  initial begin
-    test_name = "workload";
-    seed      = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // Each test seeds its streams from its own name. The driver draws from
+  // its own source, because it runs at the same time as the AXI tasks and
+  // the simulators order the two differently.
+  function automatic void seed_streams();
+    random  = new(longint'(seed) * 64'd1_000_003 + longint'(test_name.len()));
+    traffic = new(longint'(seed) * 64'd1_000_033 + longint'(test_name.len()) + 64'd1);
+  endfunction
 
-    // The slice model follows the collector count of the design, which
-    // the bench cannot see. A build with another count needs +collectors=N.
-    collectors = COLLECTORS;
-    void'($value$plusargs("collectors=%d", collectors));
-    if (collectors < 3 || collectors > MAX_COLLECTORS)
-      fail($sformatf("+collectors=%0d is outside 3 to %0d", collectors, MAX_COLLECTORS));
-
-    // The driver draws from its own source, because it runs at the same
-    // time as the AXI tasks and the simulators order the two differently
-    random    = new(longint'(seed) * 64'd1_000_003 + longint'(test_name.len()));
-    traffic   = new(longint'(seed) * 64'd1_000_033 + longint'(test_name.len()) + 64'd1);
+  // Bench state as at time zero. The error count and edge numbers run on.
+  function automatic void clear_bench();
     registers = new();
     timing    = new(collectors);
+    models.delete();
     models.push_back(timing);
     map       = new();
     for (int slice = 0; slice < SLICES; slice++) begin
       boards[slice]    = new(slice);
       have_last[slice] = 0;
     end
+    history_edge.delete();
+    history_slice.delete();
+    history_warp.delete();
+    history_register.delete();
+    dispatch_edge.delete();
 
-    errors             = 0;
-    edge_number        = 0;
-    axi_edge_number    = 0;
     armed              = 0;
     axi_armed          = 0;
     skipping           = 0;
@@ -2204,10 +2343,60 @@ module mudlark_rf_tb;
     protect_row   = 0;
     protect_warp  = 0;
     protect_register = 0;
+    shift_inputs  = 0;
     reset_probe   = 0;
     probe_saw_reset = 0;
     probe_warp    = 0;
     probe_register = 0;
+  endfunction
+
+  task automatic start_up();
+    power_on();
+    check_read(ADDRESS_ID, 0, "power on");
+    check_read(ADDRESS_CONTROL, 0, "power on");
+    check_read(ADDRESS_STATUS, 0, "power on");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":    test_workload();
+      "conflict":    test_conflict();
+      "no_steal":    test_no_steal();
+      "sources":     test_sources();
+      "one_port":    test_one_port();
+      "stall":       test_stall();
+      "core_reset":  test_core_reset();
+      "short_reset": test_short_reset();
+      "scan_shift":  test_scan_shift();
+      "axi_reset":   test_axi_reset();
+      "registers":   test_axi_registers();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    string then_name;
+
+    test_name = "workload";
+    then_name = "";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("seed=%d", seed));
+
+    // The slice model follows the collector count of the design, which
+    // the bench cannot see. A build with another count needs +collectors=N.
+    collectors = COLLECTORS;
+    void'($value$plusargs("collectors=%d", collectors));
+    if (collectors < 3 || collectors > MAX_COLLECTORS)
+      fail($sformatf("+collectors=%0d is outside 3 to %0d", collectors, MAX_COLLECTORS));
+
+    seed_streams();
+    errors          = 0;
+    edge_number     = 0;
+    axi_edge_number = 0;
+    clear_bench();
 
     rst_n        = 1'b0;
     axi_rst_n    = 1'b0;
@@ -2231,27 +2420,26 @@ module mudlark_rf_tb;
     scan_en      = 1'b0;
     scan_in      = '0;
 
-    power_on();
-    check_read(ADDRESS_ID, 0, "power on");
-    check_read(ADDRESS_CONTROL, 0, "power on");
-    check_read(ADDRESS_STATUS, 0, "power on");
-
-    case (test_name)
-      "workload":    test_workload();
-      "conflict":    test_conflict();
-      "no_steal":    test_no_steal();
-      "sources":     test_sources();
-      "one_port":    test_one_port();
-      "stall":       test_stall();
-      "core_reset":  test_core_reset();
-      "short_reset": test_short_reset();
-      "axi_reset":   test_axi_reset();
-      "registers":   test_axi_registers();
-      "random":      test_random();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
-
+    start_up();
+    run_test();
     stop_traffic();
+
+    // A second test starts from both resets, as at power-up. A first test
+    // with errors ends the run, so the verdict names that test.
+    if (then_name != "") begin
+      wait_idle({"end of ", test_name});
+      if (errors == 0) begin
+        print_summary();
+        test_name = then_name;
+        seed_streams();
+        clear_bench();
+        axi_drive_point();
+        start_up();
+        run_test();
+        stop_traffic();
+      end
+    end
+
     wait_idle("end of run");
     finish_run();
   end
