@@ -808,6 +808,11 @@ these assertions in all runs:
 * No operation is accepted and no writeback is taken while ``rf_ready`` is
   low.
 
+The RTL's own assertions are armed by a core reset and disarmed by scan
+shift, because shift loads the registers with chain data. They are off
+while ``scan_en`` is high and until the next core reset, and the testbench
+holds its own checks off over the same span.
+
 The workload run prints ``FIGURE operand_bits_per_cycle`` (the four slices,
 steady state) and ``FIGURE slice_operand_bits_per_cycle`` (the least slice),
 and each run that sends conflict-free operations prints
@@ -846,6 +851,11 @@ and each run that sends conflict-free operations prints
                 against events
    random       random operations and writebacks                      values and order against the model, rate with
                                                                       random writebacks
+   scan_shift   a burst of operations with two or three sources in    no assertion fires in shift, function after the
+                one bank, then 40 cycles of scan shift with           core reset, values and counters against the
+                operations in flight and random inputs, then a core   model
+                reset and mixed traffic (after short_reset, in the
+                same run)
    ============ ===================================================== ==================================================
 
 10.2 Other checks
