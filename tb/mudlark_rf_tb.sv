@@ -1543,34 +1543,49 @@ module mudlark_rf_tb;
   // Scan shift
   // ====================================================================
 
-  // In shift the registers hold chain data and any row may be written, so
-  // the core's checks stay off and no row is known until a core reset has
-  // restarted the slices. The AXI checks are held off with them.
+  // Shift loads chain data into the scan flops of both domains, the top's
+  // operand and AXI registers among them, and any row may be written. The
+  // bench therefore keeps nothing that it knew of the block, and its checks
+  // stay off until both resets have restarted it.
   function automatic void scan_disarm();
     armed            = 0;
     axi_armed        = 0;
     skipping         = 1;
     exact_on         = 0;
     counters_tracked = 0;
+    ready_checks     = 0;
+    measuring        = 0;
+
+    // operands and rows
+    ever_dispatched = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       boards[slice].clear();
       have_last[slice] = 0;
       for (int row = 0; row < ROWS; row++)
         registers.forget(slice, row / REGISTERS, row % REGISTERS);
     end
-  endfunction
+    history_edge.delete();
+    history_slice.delete();
+    history_warp.delete();
+    history_register.delete();
+    dispatch_edge.delete();
 
-  // Core checks return once the reset has acted, as at power-up
-  task automatic scan_reset(int hold);
-    core_reset_assert();
-    wait_edges(4);
-    armed     = 1;
-    axi_armed = 1;
-    wait_edges(hold - 4);
-    core_reset_release();
-    while (rf_ready !== 1'b1)
-      @(sampled);
-  endtask
+    // AXI registers, as the AXI reset leaves them
+    map.reset();
+    steal_register     = CONTROL_RESET[0];
+    steal_model        = CONTROL_RESET[0];
+    axi_reset_seen     = 1;
+    axi_reset_window   = 1;
+    write_address_seen = 0;
+    write_data_seen    = 0;
+    previous_bvalid    = 0;
+    previous_bready    = 0;
+    previous_bresp     = '0;
+    previous_rvalid    = 0;
+    previous_rready    = 0;
+    previous_rdata     = '0;
+    previous_rresp     = '0;
+  endfunction
 
   // ====================================================================
   // Runs
@@ -1920,12 +1935,12 @@ module mudlark_rf_tb;
   // and scan shift starts before they have dispatched. The functional inputs
   // are drawn at random in shift, as scan_in is, because a collector only
   // takes a word with other valid sources from a newly accepted operation.
-  // A core reset must then restart the function, which preloaded traffic
-  // checks.
+  // Shift leaves chain data in the registers of both domains, so both
+  // resets must then restart the block as at power-up, and preloaded traffic
+  // checks the function after them.
   task automatic test_scan_shift();
     int burst = 10 + random.below(41);
     int gap   = 1 + random.below(4);
-    int hold  = 6 + random.below(4);
     int in_flight;
 
     // issue in every cycle
@@ -1961,10 +1976,10 @@ module mudlark_rf_tb;
     @(sampled);
     set_clock(period_ns);
 
-    // core reset
+    // both resets
     wait_edges(gap);
-    scan_reset(hold);
-    check_read(ADDRESS_STATUS, 0, "after the scan shift");
+    axi_drive_point();
+    start_up();
 
     // checked traffic
     preload();
