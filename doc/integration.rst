@@ -295,7 +295,9 @@ The two flops of each reset synchronizer are not on any chain. Chains 0 to
 flop and clock gate. The tester and its pads take 40% of the shift cycle
 outside the block, which leaves the top's port the 4.0 ns of section 7 and
 each partition pin 5.0 ns, as the Mudlark-RF block specification, section
-5.1, derives. Capture cycles run at speed with ``scan_en`` low.
+5.1, derives. Capture cycles run at speed with ``scan_en`` low. Scan shift
+leaves chain data in the registers of both domains, so both resets must be
+asserted after it, before functional use.
 
 The scan shift simulation (``make check-scan``) passed every chain, 8 in
 the partition and 38 in the top, in runs R12, R14, R15 and R16, and on the

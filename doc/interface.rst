@@ -135,6 +135,8 @@ Scan chains 0 to 31 are those of the slices (slice N owns chains 8N to 8N+7),
 chains 32 to 36 hold the top's core-domain registers and chain 37 its
 AXI-domain registers. In the RTL ``scan_out`` is driven low, and the chains are
 stitched after placement. ``scan_en`` must be low in functional operation.
+Scan shift leaves chain data in the registers of both domains, so both
+resets must be asserted after it, before functional use.
 
 3. Partition ports
 ==================
@@ -248,7 +250,7 @@ is sampled at edge W0, when ``wbN_valid`` and ``rf_ready`` are both high.
 
 The four slices make the same decisions in every cycle, so ``opndN_valid`` is
 equal for the four slices in every cycle, and ``opndN_op`` from the first
-dispatch after power-up on. While ``opndN_valid`` is low, ``opndN_op`` and
+dispatch after power-up or after scan shift on. While ``opndN_valid`` is low, ``opndN_op`` and
 ``opndN_data`` hold the values of the last dispatch. ``opndN_valid`` is high
 after an edge only if ``rf_ready`` was high at that edge, so it can be high in
 the first cycle in which ``rf_ready`` is low, with an operation accepted

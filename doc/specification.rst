@@ -853,8 +853,8 @@ and each run that sends conflict-free operations prints
                                                                       random writebacks
    scan_shift   a burst of operations with two or three sources in    no assertion fires in shift, function after the
                 one bank, then 40 cycles of scan shift with           core reset, values and counters against the
-                operations in flight and random inputs, then a core   model
-                reset and mixed traffic (after short_reset, in the
+                operations in flight and random inputs, then both     model
+                resets and mixed traffic (after short_reset, in the
                 same run)
    ============ ===================================================== ==================================================
 
