@@ -12,15 +12,15 @@ south edge. M8 and M9 carry supply alone. The floorplan is derived in the
 Mudlark-RF block specification, section 6, and the ports, registers and
 latencies are defined in the Mudlark-RF interface specification.
 
-This is release 1.1, whose top has a spine of 68.256 um instead of the
-113.94 um of release 1.0. Every figure in these notes names the run that
-produced it. The top's timing views, clock figures, scan chains and flat
-timing come from the routed top of run R21 (commit e2230fd). Flat timing
-reads each level's final layout on a second extraction, made as the
-sign-off makes it. Run R23, the release run of 1.1, rebuilt the same
-layouts byte for byte, gave the same target figures, and wrote the
-hand-off files. The partition is that of release 1.0, signed off again in
-R23 with the figures of R16.
+This is release 1.2, whose layout is that of release 1.1, with a spine of
+68.256 um instead of the 113.94 um of release 1.0. Every figure in these
+notes names the run that produced it. The top's timing views, clock
+figures, scan chains and flat timing come from the routed top of run R21
+(commit e2230fd). Flat timing reads each level's final layout on a second
+extraction, made as the sign-off makes it. Runs R23 and R25, the release
+runs of 1.1 and 1.2, rebuilt the same layouts byte for byte and gave the
+same target figures. The partition is that of release 1.0, signed off
+again in R23 and R25 with the figures of R16.
 
 1. Clocks
 =========
@@ -578,7 +578,7 @@ The hand-off has the checks given in the next table. Every check except
 ``handoff-coverage-bad``, ``handoff-sdc-bad`` and ``handoff-view-check-bad``)
 that runs it on spoiled inputs under ``tests/cases`` and fails unless the
 check refuses them. The results below are those of the hand-off of run
-R23, written with the sign-off folders of that run named for the SDC
+R25, written with the sign-off folders of that run named for the SDC
 read-back. The runs on spoiled inputs were made in the same build folder,
 and every check refused its bad input.
 
@@ -588,21 +588,21 @@ and every check refused its bad input.
    Make target                Check                                                        Result
    ========================== ============================================================ ============================
    ``handoff-consistency``    The views of each level come from the layout of the other    both levels consistent
-                              that is handed off with them, by the content of each file    (R23)
+                              that is handed off with them, by the content of each file    (R25)
    ``handoff-coverage``       Every pin in the order of section 5.2 at the partition and   1,191 pins in order in
                               in each placed copy, and every partition budget held in      all four copies, 136 and
                               each copy at SS and FF in both modes                         144 budget sides held
-                                                                                           (R23)
+                                                                                           (R25)
    ``handoff-sdc-check``      A new session reads each hand-off SDC with the hand-off      within 0.26 ps of the
                               netlist and parasitics alone, and its worst slacks must      sign-off (partition) and
                               meet the reference within 0.5 ps                             0.30 ps (top), all 12
-                                                                                           files (R23)
-   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     all 15 figures pass (R23)
+                                                                                           files (R25)
+   ``handoff-view-check``     Outline, pin edges and layers, blocked and supply layers     all 15 figures pass (R25)
                               of the top's abstract, and an arc on every port of each
                               timing view
    ``handoff-view-arcs``      Port arcs and clock insertion of each timing view beside     within 2.1 ps of flat
                               flat timing at the same corner                               timing at SS, TT and FF
-                                                                                           (R23)
+                                                                                           (R25)
    ========================== ============================================================ ============================
 
 10. Limits of the hand-off

@@ -41,7 +41,10 @@ commit whose files it was made from.
    R22   both         9fee0e7 sign-off     +33.8   0     +10.0  77       0     175,919 die   `R22 <r22_release.rst>`_
    R23   both         0878fbb released     +33.8   0     +10.0  77       0     175,919 die   `R22 <r22_release.rst>`_
    R23   assembled    0878fbb routed       +20.3   0     +5.3   77       0     175,919 die   `R22 <r22_release.rst>`_
+   R24   both         e32ce86 sign-off     +33.8   0     +10.0  77       0     175,919 die   `R24 <r24_release.rst>`_
+   R25   both         83368ab released     +33.8   0     +10.0  77       0     175,919 die   `R24 <r24_release.rst>`_
+   R25   assembled    83368ab routed       +20.3   0     +5.3   77       0     175,919 die   `R24 <r24_release.rst>`_
    ===== ============ ======= ============ ======= ===== ====== ======== ===== ============= ======================
 
-The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 and of the first R12 row the sign-off command's worst corner, and that of R09 and of the assembled rows flat timing of the assembled design at SS. R17 and R18 ran on settings that were never committed, which their record gives, and R19 used commit 1b65fac with the stations 16 ps ahead of their port registers instead of 26. The hold of R18 is the global-route estimate at FF, and that of R19 to R21 flat timing at FF. From R21 on, flat timing reads each layout as the sign-off extracts it. The second R21 row is the sign-off's slack check alone, with its hold at FF. R22 failed the top's power, IR-drop and levels checks, which ran before the partition's report existed. The both rows of R22 and R23 give the top's sign-off figures, with hold at FF, and the overflow of the top's global route. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
+The hold column of R05 to R07 is the fast corner after extraction (R06 by the sign-off command), that of R08 and of the first R12 row the sign-off command's worst corner, and that of R09 and of the assembled rows flat timing of the assembled design at SS. R17 and R18 ran on settings that were never committed, which their record gives, and R19 used commit 1b65fac with the stations 16 ps ahead of their port registers instead of 26. The hold of R18 is the global-route estimate at FF, and that of R19 to R21 flat timing at FF. From R21 on, flat timing reads each layout as the sign-off extracts it. The second R21 row is the sign-off's slack check alone, with its hold at FF. R22 failed the top's power, IR-drop and levels checks, which ran before the partition's report existed. R24 failed the top's gate-level simulation of the new scan shift run on the stitched netlist. The both rows of R22 to R25 give the top's sign-off figures, with hold at FF, and the overflow of the top's global route. R01 and R02 are the same RTL at 4 and 5 collectors. Their area column gives
 the synthesized cell area, not a core.
